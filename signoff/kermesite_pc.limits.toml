@@ -64,3 +64,9 @@ output_ns = [0.0, 0.550]
 [[goal]]
 figure = "bench_cycles_per_segment"
 max = 2048
+
+# OUTLINE
+# 2:1 rectangle at 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 79200
