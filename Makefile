@@ -184,8 +184,10 @@ ifneq ($(CHECKS_MK),)
 include $(CHECKS_MK)
 endif
 
+SIGNOFF_FLAGS ?= -j $(FLOW_THREADS)
+
 signoff: $(FLOW_BUILD)/6_final.gds signoff/bumps.toml
-	status=0; signoff run signoff/kermesite_pc.toml || status=1; \
+	status=0; signoff run signoff/kermesite_pc.toml $(SIGNOFF_FLAGS) || status=1; \
 	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) checks || status=1; \
 	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
 	exit $$status

@@ -13,8 +13,9 @@ set tree_settings {
   gate_sizes {ICGx2_ASAP7_75t_SL 3.0 ICGx3_ASAP7_75t_SL 5.0 ICGx4_ASAP7_75t_SL 8.0 ICGx5_ASAP7_75t_SL 1e9}
   sram_gate_sizes {ICGx5p33DC_ASAP7_75t_SL 0 ICGx6p67DC_ASAP7_75t_SL 0 ICGx8DC_ASAP7_75t_SL 1e9}
   sram_buffer_sizes {BUFx12f_ASAP7_75t_SL 0 BUFx16f_ASAP7_75t_SL 0 BUFx24_ASAP7_75t_SL 1e9}
-  region_sizes {BUFx8_ASAP7_75t_SL 0 BUFx12f_ASAP7_75t_SL 0 BUFx16f_ASAP7_75t_SL 0}
+  region_sizes {BUFx8_ASAP7_75t_SL 0 BUFx12f_ASAP7_75t_SL 0 BUFx16f_ASAP7_75t_SL 0 BUFx24_ASAP7_75t_SL 0}
   region_buffer BUFx16f_ASAP7_75t_SL pad_buffer BUFx4f_ASAP7_75t_SL max_slew 75.0
+  enable_buffer BUFx4f_ASAP7_75t_L enable_fanout 12 enable_load 8.0 enable_span 60.0
 }
 
 proc tree_master {name} {
@@ -277,6 +278,65 @@ proc build_leaves {prefix root_net settings} {
   return $leaves
 }
 
+# ENABLE NETS
+# A gate's copies share its enable and test enable, and one AND2 or register then drove up to a hundred gate pins
+# across the core (0.368 ns of slew at SS). Those pins are clustered like sinks, each cluster gets a buffer at its
+# centre, and the buffers are clustered again until the net drives at most enable_fanout pins.
+proc buffer_enables {prefix settings} {
+  set nets {}
+  foreach driver $::leaf_drivers {
+    set inst [lindex $driver 0]
+    if {![is_gate $inst]} continue
+    foreach pin {ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set added 0
+  dict for {name net} $nets {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_gate [$iterm getInst]] && [[$iterm getMTerm] getName] in {ENA SE}} {
+        lappend pins [sink_entry $iterm]
+      }
+    }
+    incr added [buffer_pins $prefix $net $pins $settings [dict get $settings enable_span]]
+  }
+  puts "clock tree: $prefix enable and test enable nets have $added new buffers"
+}
+
+proc buffer_pins {prefix net pins settings span} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  if {[llength $pins] <= [dict get $settings enable_fanout] && [tcl::mathfunc::max {*}$xs] - \
+      [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach cluster [split_sinks $pins [dict get $settings enable_load] $span] {
+    if {![llength $cluster]} continue
+    lassign [free_point {*}[centroid $cluster]] x y
+    set name ${prefix}_enable_[incr ::enable_index]
+    set buffer [odb::dbInst_create $block [tree_master [dict get $settings enable_buffer]] $name]
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach pin $cluster {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $output
+    }
+    lappend inputs [sink_entry [$buffer findITerm A]]
+  }
+  return [expr {[llength $inputs] + [buffer_pins $prefix $net $inputs $settings 1e9]}]
+}
+
 # FREE SITES
 # A tree buffer that would fall on a macro or its halo moves to the nearest point beside it.
 proc free_point {x y} {
@@ -407,6 +467,7 @@ proc build_clock_tree {prefix root_net box splits settings} {
   set flattened [flatten_gates $root_net]
   puts "clock tree: $prefix had $flattened gates behind gates"
   set leaves [build_leaves $prefix $root_net $settings]
+  buffer_enables $prefix $settings
   foreach leaf $leaves {
     [lindex $leaf 0] disconnect
   }
@@ -427,8 +488,9 @@ proc build_clock_tree {prefix root_net box splits settings} {
 # BALANCE
 # At the slow corner, with estimated wires, region buffers and then leaf drivers step one size up when their sinks'
 # mean arrival is more than tolerance ps late against the domain's median, and one size down when early. A driver
-# whose loads see more than max_slew steps up whatever its arrival, and one near that slew does not step down: the
-# specification allows 60 ps of clock slew at TT, which is about 84 ps at SS on the same wires.
+# whose loads see more than max_slew steps up whatever its arrival, and one above 60% of it does not step down. The
+# specification allows 60 ps of clock slew at TT, which is about 88 ps at SS on the same wires (64.3 against 94.4 ps
+# on one leaf net of run tree_v6).
 # Database names keep the netlist's escaped brackets, as the timer reads them.
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -447,13 +509,14 @@ proc driver_arrival {inst} {
   }
 }
 
-# The largest rising slew at the driver's loads, slow corner
+# The largest slew at the driver's loads, slow corner
 proc driver_slew {inst} {
   set worst 0.0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [clock_loads [$iterm getNet]] {
-      set worst [expr {max($worst, [get_property [sta_pin $load] slew_max_rise])}]
+      set pin [sta_pin $load]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
   }
   return $worst
@@ -511,7 +574,7 @@ proc balance_tree {settings passes tolerance {estimate 1}} {
           set force 1
         } elseif {$arrival > $target + $tolerance} {
           set step 1
-        } elseif {$arrival < $target - $tolerance && $slew < 0.8 * [dict get $settings max_slew]} {
+        } elseif {$arrival < $target - $tolerance && $slew < 0.6 * [dict get $settings max_slew]} {
           set step -1
         }
         # A driver that would step back the way it came stays, so that sizes do not swing between passes.
@@ -529,6 +592,33 @@ proc balance_tree {settings passes tolerance {estimate 1}} {
       puts [format "clock tree: balance pass %d, %s drivers: median %.1f ps, spread %.1f to %.1f ps, %d resized" \
         $pass $kind $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $changed]
     }
+  }
+
+  # SLEW PASSES
+  # A step down in the last balance pass can take a driver past max_slew (a BUFx8 leaf ended as a BUFx2 at 94 ps),
+  # so drivers over the bound step up until none is left or none can grow.
+  set drivers [concat [lmap buffer $::region_buffers {list $buffer region_sizes}] $::leaf_drivers]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set over 0
+    set changed 0
+    set worst 0.0
+    foreach driver $drivers {
+      lassign $driver inst family
+      set slew [driver_slew $inst]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= [dict get $settings max_slew]} continue
+      incr over
+      if {[resize $inst [dict get $settings $family] 1]} {
+        set ::last_step([$inst getName]) 1
+        incr changed
+      }
+    }
+    puts [format "clock tree: slew pass %d, worst %.1f ps, %d drivers over %.0f ps, %d resized" \
+      $pass $worst $over [dict get $settings max_slew] $changed]
+    if {!$changed} break
   }
 }
 

@@ -180,6 +180,50 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
+
+# LANE DATA CENTRING
+# With one buffer on D, pin-to-D still fell 8 to 50 ps short of pin-to-CK at the slow corner (run tree_v5). Each
+# lane input gets further buffers beside its capture flops until its latest pin-to-D is within 12 ps of pin-to-CK,
+# which centres the difference in the +/-60 ps budget.
+proc lane_difference {port lane loads} {
+  set worst 1e9
+  foreach load $loads {
+    set flop [$load getInst]
+    set edge [expr {[string match SDFH* [[$flop getMaster] getName]] ? "rise" : "fall"}]
+    set d [get_pins "[$flop getName]/D"]
+    set ck [get_pins "[$flop getName]/CLK"]
+    set pin_to_d [expr {max([get_property $d arrival_max_rise] - [get_property [sta::find_pin $port] arrival_max_rise],
+      [get_property $d arrival_max_fall] - [get_property [sta::find_pin $port] arrival_max_fall])}]
+    set clock_pin [sta::find_pin rx_clk$lane]
+    set pin_to_ck [expr {[get_property $ck arrival_max_$edge] - [get_property $clock_pin arrival_max_$edge]}]
+    set worst [expr {min($worst, $pin_to_d - $pin_to_ck)}]
+  }
+  return $worst
+}
+
+foreach lane {0 1} {
+  foreach port [list rx_data$lane\[0\] rx_data$lane\[1\] rx_frame$lane] {
+    set base [regsub -all {[][]} $port _]
+    set added 0
+    while 1 {
+      set capture_net [[$block findBTerm $port] getNet]
+      while {[llength [set loads [clock_loads $capture_net]]] == 1} {
+        set capture_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      set difference [lane_difference $port $lane $loads]
+      if {$difference >= -12.0 || $added == 3} break
+      lassign [centroid [lmap load $loads {sink_entry $load}]] x y
+      incr added
+      insert_buffer -net [$capture_net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name \
+        lane_data_buffer_${base}_$added -net_name ${base}_capture_$added -location [list $x $y]
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s has %d centring buffers, pin-to-D less pin-to-CK %.1f ps at the slow corner" $port $added \
+      $difference]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_latency -clocks clk_core -include_internal_latency -digits 1 > $report_dir/cts_latency_before_repair.txt
 
 # The resizer takes a net that carries a constant under case analysis as needing no repair, so test_mode is left

@@ -72,8 +72,12 @@ proc column_width {column} {
 # vertical channel between them, and pairs stand back to back, flush with the core's west and east edges. The
 # channels share what the macros leave of the core width. A flipped row turns its read data (the low end of the
 # pin edge) toward the channel above it, an upright row toward the channel below.
+# Stacked macros stand stack_gap apart: abutted, the top read-data pin of one lay 12 nm from the M4 obstruction of
+# the next (M4 spacing).
+set stack_gap 0.48
+
 proc place_column {column pin_x pin_side bottom flipped} {
-  global row_height
+  global row_height stack_gap
   set orientation [dict get {west,0 R0 west,1 MX east,0 MY east,1 R180} $pin_side,$flipped]
   set y [expr {$flipped ? $bottom + $row_height : $bottom}]
   foreach name $column {
@@ -82,10 +86,10 @@ proc place_column {column pin_x pin_side bottom flipped} {
     set x [expr {$pin_side eq "west" ? $pin_x : $pin_x - $width}]
     if {$flipped} {
       place_at $name $x [expr {$y - $height}] $orientation -1
-      set y [expr {[[[find_macro $name] getBBox] yMin] / 1000.0}]
+      set y [expr {[[[find_macro $name] getBBox] yMin] / 1000.0 - $stack_gap}]
     } else {
       place_at $name $x $y $orientation 1
-      set y [expr {[[[find_macro $name] getBBox] yMax] / 1000.0}]
+      set y [expr {[[[find_macro $name] getBBox] yMax] / 1000.0 + $stack_gap}]
     }
   }
 }

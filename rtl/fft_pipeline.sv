@@ -89,7 +89,6 @@ module fft_pipeline
 
   // STAGE CONTROL
   // Each control bit is registered from the position one cycle ahead; stage 0 has no earlier cycle and takes in_start.
-  logic [9:0] ahead0;
   logic [9:0] ahead1;
   logic [9:0] ahead2;
   logic [9:0] ahead3;
@@ -116,7 +115,6 @@ module fft_pipeline
   logic       rotate7;
   logic       rotate9;
 
-  assign ahead0 = count + 10'd1;
   assign ahead1 = count + 10'(1 - STAGE1_OFFSET);
   assign ahead2 = count + 10'(1 - STAGE2_OFFSET);
   assign ahead3 = count + 10'(1 - STAGE3_OFFSET);
@@ -128,15 +126,9 @@ module fft_pipeline
   assign ahead9 = count + 10'(1 - STAGE9_OFFSET);
   assign ahead_output = count + 10'(1 - OUTPUT_OFFSET);
 
-  always_ff @(posedge gated_clock) begin
-    if (!rst_n) begin
-      combine0 <= 1'b0;
-    end else if (in_start) begin
-      combine0 <= 1'b0;
-    end else begin
-      combine0 <= ahead0[9];
-    end
-  end
+  // Stage 0's control bit is count[9] itself (a register loaded with (count + 1)[9], and cleared by the same reset
+  // and start as count, holds count[9] on every cycle); it is taken from count, not kept as a second register.
+  assign combine0 = count[9];
 
   always_ff @(posedge gated_clock) begin
     combine1 <= ahead1[8];

@@ -71,10 +71,13 @@ module fft_twiddle_multiplier #(
   logic [SUM_WIDTH-1:0] tree_carry_re;
   logic [SUM_WIDTH-1:0] tree_sum_im;
   logic [SUM_WIDTH-1:0] tree_carry_im;
-  logic [SUM_WIDTH-1:0] save_sum_re;
-  logic [SUM_WIDTH-1:0] save_carry_re;
-  logic [SUM_WIDTH-1:0] save_sum_im;
-  logic [SUM_WIDTH-1:0] save_carry_im;
+  // The tree's carry rows have bits 1 and 0 at zero for every input (tests/proofs/twiddle_carry_low.ys), so the sum's
+  // two low bits never carry into bit 2 and, lying below the rounding position, never reach the product: only bits
+  // SUM_WIDTH-1 to 2 are registered.
+  logic [SUM_WIDTH-1:2] save_sum_re;
+  logic [SUM_WIDTH-1:2] save_carry_re;
+  logic [SUM_WIDTH-1:2] save_sum_im;
+  logic [SUM_WIDTH-1:2] save_carry_im;
 
   fft_carry_save #(.WIDTH(SUM_WIDTH), .ROWS(ROWS)) u_tree_re (
     .rows  (rows_re),
@@ -89,10 +92,10 @@ module fft_twiddle_multiplier #(
   );
 
   always_ff @(posedge clk) begin
-    save_sum_re <= tree_sum_re;
-    save_carry_re <= tree_carry_re;
-    save_sum_im <= tree_sum_im;
-    save_carry_im <= tree_carry_im;
+    save_sum_re <= tree_sum_re[SUM_WIDTH-1:2];
+    save_carry_re <= tree_carry_re[SUM_WIDTH-1:2];
+    save_sum_im <= tree_sum_im[SUM_WIDTH-1:2];
+    save_carry_im <= tree_carry_im[SUM_WIDTH-1:2];
   end
 
   // FINAL ADD AND SATURATION
@@ -101,8 +104,8 @@ module fft_twiddle_multiplier #(
   logic signed [WIDTH-1:0]     limited_re;
   logic signed [WIDTH-1:0]     limited_im;
 
-  assign total_re = save_sum_re + save_carry_re;
-  assign total_im = save_sum_im + save_carry_im;
+  assign total_re = {save_sum_re + save_carry_re, 2'b00};
+  assign total_im = {save_sum_im + save_carry_im, 2'b00};
 
   fft_saturate #(.INPUT_WIDTH(SUM_WIDTH - SHIFT), .OUTPUT_WIDTH(WIDTH)) u_saturate_re (
     .value     (total_re[SUM_WIDTH-1:SHIFT]),

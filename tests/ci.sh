@@ -49,6 +49,10 @@ step unit_result make -C tests/unit/result sim BUILD="$PWD/build/ci/unit_result"
 step unit_scheduler env BUILD="$PWD/build/ci/unit_scheduler" bash tests/unit/scheduler/run.sh
 step unit_spectral env BUILD="$PWD/build/ci/unit_spectral" sh tests/unit/spectral/run.sh
 
+# PROOFS
+step proofs env BUILD="$PWD/build/ci/proofs" bash tests/proofs/run_proofs.sh
+step proofs_bad expect_failure env BUILD="$PWD/build/ci/proofs_bad" bash tests/proofs/run_proofs.sh bad
+
 # FOUR-STATE RESET CHECK
 step xcheck sh tests/xcheck/run_xcheck.sh
 step xcheck_bad expect_failure sh tests/xcheck/run_xcheck.sh tests/xcheck/cases/no_reset.txt

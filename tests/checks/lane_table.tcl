@@ -63,6 +63,26 @@ if {![info exists ::env(CHECK_CORNER)]} {
   }
   close $output
   note "table in $check_dir/lane_table.rst and $check_dir/lane_table.csv"
+
+  # MARGIN
+  # Every row keeps at least 25 ps to the budget at both corners, so that the chip's lane routes have room.
+  set margin_target 25.0
+  set smallest 1e9
+  set worst_row ""
+  foreach row $rows {
+    lassign $row lane pin edge corner flop setup hold d_min d_max ck difference_min difference_max
+    if {![string is double -strict $difference_min] || ![string is double -strict $difference_max]} {
+      set margin -1e9
+    } else {
+      set margin [expr {$budget - max(abs($difference_min), abs($difference_max))}]
+    }
+    if {$margin < $smallest} {
+      set smallest $margin
+      set worst_row "$pin $edge $corner"
+    }
+  }
+  item margin [expr {[llength $rows] == 24 && $smallest >= $margin_target}] [format \
+    "smallest margin to the budget %.1f ps (%s), at least %.0f; %d rows" $smallest $worst_row $margin_target [llength $rows]]
   finish $check
 }
 
