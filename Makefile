@@ -160,17 +160,69 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream_gds.py
 	@grep "^stream:" $(LOGS)/15_gds.log
 
 # HAND-OFF VIEWS
-# A timing view for each corner, each written in a session of its own, the abstract LEF, the netlist, and copies of
-# the GDS, the SPEF and the constraints of both modes.
+# Each mode's constraints with their values resolved (the functional session also writes the netlist and the
+# abstract), then a timing view for each corner, each in a session of its own, and copies of the GDS and the SPEF of
+# the same database. The timing views are made from the functional hand-off constraints, so the modes come first.
 VIEW_DIR := $(FLOW_BUILD)/views
-views: $(FLOW_BUILD)/6_final.gds flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	for corner in SS TT FF; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
-		(tail -20 $(LOGS)/views_$$corner.log; exit 1) || exit 1; done
+VIEW_CHECK_DIR := $(FLOW_BUILD)/checks
+SIGNOFF_REPORT ?= build/signoff/kermesite_pc/report.json
+views: $(FLOW_BUILD)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	for session in func shift SS TT FF; do \
+		case $$session in func|shift) export VIEW_MODE=$$session;; *) export VIEW_CORNER=$$session;; esac; \
+		$(OPENROAD) flow/views.tcl > $(LOGS)/views_$$session.log 2>&1 || \
+		(tail -20 $(LOGS)/views_$$session.log; exit 1) || exit 1; unset VIEW_MODE VIEW_CORNER; done
 	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/kermesite_pc.gds
 	cp $(FLOW_BUILD)/6_final.spef $(VIEW_DIR)/kermesite_pc.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
+
+# VIEW CHECKS
+# The constraints in a fresh OpenSTA session against the sign-off run's slack (SIGNOFF_REPORT), the timing views
+# against the lane table of the same database, and the abstract against the pin plan. Each check runs even when an
+# earlier one fails. views-check-bad passes only when each check fails on its bad input with the named item.
+.PHONY: views-check views-check-sdc views-check-liberty views-check-lef views-check-bad
+define view_check
+	@$(1) > $(VIEW_CHECK_DIR)/$(2).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE) |failing items$$' $(VIEW_CHECK_DIR)/$(2).log; \
+	if [ $$status -ne 0 ]; then echo "$(2): failed, exit $$status, log $(VIEW_CHECK_DIR)/$(2).log"; fi; exit $$status
+endef
+
+define view_case
+	@$(1) > $(VIEW_CHECK_DIR)/cases/$(3).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|NOTE) |failing items$$' $(VIEW_CHECK_DIR)/cases/$(3).log; \
+	if [ $$status -ne 0 ] && grep -Eq '^FAIL $(2)' $(VIEW_CHECK_DIR)/cases/$(3).log; then echo "$(3): failed as it should"; \
+	else echo "$(3): the check did not fail on its bad input (exit $$status)"; exit 1; fi
+endef
+
+views-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; for target in views-check-sdc views-check-liberty views-check-lef; do \
+		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+views-check-sdc:
+	$(call view_check,CHECK_DIR=$(VIEW_CHECK_DIR) tclsh tests/checks/views_sdc.tcl $(VIEW_DIR) $(SIGNOFF_REPORT),views_sdc)
+
+# The lane table is written afresh from the same database. Its own budget and margin items belong to
+# check-lane-table, so only its rows are used here, and a missing or short table fails the comparison.
+views-check-liberty:
+	@rm -f $(VIEW_CHECK_DIR)/lane_table.csv
+	@CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb openroad -no_init -exit \
+		tests/checks/lane_table.tcl > $(VIEW_CHECK_DIR)/lane_table.log 2>&1 || \
+		echo "lane_table: items failed (judged by check-lane-table), log $(VIEW_CHECK_DIR)/lane_table.log"
+	$(call view_check,python3 tests/checks/views_liberty.py $(VIEW_DIR) $(VIEW_CHECK_DIR)/lane_table.csv,views_liberty)
+
+views-check-lef:
+	$(call view_check,CHECK_DIR=$(VIEW_CHECK_DIR) tclsh tests/checks/views_lef.tcl $(VIEW_DIR)/kermesite_pc.lef,views_lef)
+
+# The Liberty case reads the lane table that views-check wrote.
+views-check-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)/cases
+	$(call view_case,CHECK_DIR=$(VIEW_CHECK_DIR)/cases CHECK_CASE=tests/checks/cases/sdc_without_rx_clk1.tcl \
+		tclsh tests/checks/views_sdc.tcl $(VIEW_DIR) $(SIGNOFF_REPORT),(messages|session)_func,views_sdc)
+	$(call view_case,python3 tests/checks/views_liberty.py $(VIEW_DIR) $(VIEW_CHECK_DIR)/lane_table.csv \
+		--remove-arc rx_frame1 setup_falling $(VIEW_CHECK_DIR)/cases/remove_arc,rx_frame1_fall_SS,views_liberty)
+	$(call view_case,CHECK_DIR=$(VIEW_CHECK_DIR)/cases CHECK_CASE=tests/checks/cases/lef_lanes_swapped.tcl \
+		tclsh tests/checks/views_lef.tcl $(VIEW_DIR)/kermesite_pc.lef,lane_pins,views_lef)
 
 # IR BUMPS
 signoff/bumps.toml: $(FLOW_BUILD)/6_power.odb flow/bumps.tcl
