@@ -71,6 +71,10 @@ class Lane:
     def directive(self, index, text):
         self.directives.setdefault(index, []).append(text)
 
+    def scale_noise(self, start, stop, factor):
+        """Only the noise scales: echoes and tones added later in the span keep their amplitude."""
+        self.signal[start:stop] *= factor
+
     def echo(self, start, waveform, amplitude, phase):
         start = min(start, self.length)
         stop = min(start + len(waveform), self.length)
@@ -368,8 +372,10 @@ def malformed():
 
 
 def sweep_lengths():
-    case = Case("sweep_lengths", 41700, 109, lane_period_ps=1000, lane_lengths=(21050, 41700))
+    case = Case("sweep_lengths", 41700, 109, lane_period_ps=1000, lane_lengths=(25150, 41700))
     case.setup(range(4), (BLANKING_THRESHOLD, BLANKING_THRESHOLD))
+    quiet_markers = (19800, 20400, 21000, 21600)
+    case.lanes[0].scale_noise(quiet_markers[0], quiet_markers[-1] + model.SEGMENT_LENGTH, 0.5)
     tone = [(0.17, 512, 512, 4000), (-0.29, 512, 1024, 4000)]
 
     # CHANNEL 0
@@ -380,6 +386,12 @@ def sweep_lengths():
         case.pulse(0, marker, 0, segments, restart=int(pulse == 0), interference=interference)
     case.lanes[0].bad(16512 + 1023 + 300)
     case.pulse(0, 18116, 2, 2, restart=1, interference=(-0.41, 512, 512, 4000), anchor=17966)
+
+    # QUIET HISTORY
+    # A sub-band's level takes the low half of its sum only when the sum is under 2^20. Four pulses 6 dB under the
+    # normal noise fill the history of segment 0, and the next pulse at the normal noise must not be blanked.
+    for marker in quiet_markers + (22700,):
+        case.pulse(0, marker, 0, 1)
 
     # CHANNEL 1
     # Fourteen segments reach the count of segment 13; the fifth sweep is blanked there too

@@ -128,11 +128,54 @@ The same script fails on two loads that are not equivalent, each with 448 unprov
    ERROR: Found 448 unproven $equiv cells in 'equiv_status -assert'.
    total_low with '1'b0': not proved equivalent (see build/mutants_dev/proof_total_low/never/proof.log)
 
+Quiet sub-bands
+---------------
+
+The first of those two loads, total_low never loaded (copy m103_zero), passed all twelve bench runs. A level reads
+total_low only when its sub-band sums to under 2^20, because the level is the position of the leading one and the two
+bits below it. In every case the noise alone puts a sub-band without echoes at about 2^19, where the copy's level is at
+most three steps low, and no blanking decision in the bench lay that close to its threshold.
+
+We extended channel 0 of ``sweep_lengths`` rather than adding a run. After its last sweep, four one-segment sweeps
+(markers 19,800 to 21,600, hop 0, threshold 16) run with the lane noise at half its amplitude, and 29 to 31 of their 64
+sub-bands sum to under 2^18. The design gives these sub-bands levels of 64 to 70 and the copy gives them 0. A
+fifth sweep at 22,700 has the normal noise, rises by at most 11 levels over the median and is not blanked. Lane 0 now
+ends at sample 25,150 instead of 21,050, still inside lane 1's 41,700, so the run's simulated time stays at 336.7 us.
+The generator adds ``Lane.scale_noise`` for this and writes the case with the rest of tests/cases.
+
+The copy blanks sub-band 16 in the third quiet sweep. Its sum there is just over 2^18 (level 72 in the copy, 73 in the
+design), while the zero levels of the first two quiet sweeps halve the copy's median. The bench stops at that segment
+(build/mutants_dev/m103_zero_quiet, built as the earlier copies were):
+
+.. code-block:: text
+
+   +test=sweep_lengths: BENCH FAIL at 183370.500 ns: channel 0 segment beat at
+   tests/cases/sweep_lengths/expected0.txt:18484 (segment line 18483, beat 0, descriptor 14 hop 0 segments 1 delay 0
+   threshold 16): got tdata fff2fff9 tlast 0 tuser 0010, expected tdata fff3fff9 tlast 0 tuser 0000
+
+The other eleven runs still pass on the copy. On the design, all twelve pass in build/mutants_dev/run4, which is
+``signoff run signoff/kermesite_pc.toml --only design,bench,coverage,mutants -j 3 --out build/mutants_dev/run4``.
+
+============================================  ========================  ========================
+Figure                                        build/mutants_dev/run3    build/mutants_dev/run4
+============================================  ========================  ========================
+Bench runs passing                            12 of 12                  12 of 12
+Bench simulation time (rtl_simulation_s)      9.0 s                     10.0 s
+sweep_lengths wall time                       3.26 s                    3.31 s
+Channel 0 segments in sweep_lengths           34                        39
+Line and branch coverage                      99.86% and 98.79%         99.86% and 98.79%
+Mutants caught, all                           29 of 30 (1 set aside)    29 of 30 (1 set aside)
+Mutants caught, control                       18 of 20                  18 of 20
+Survivors                                     19, 100, 103              19, 100, 103
+Copy m103_zero                                12 pass                   sweep_lengths fails
+============================================  ========================  ========================
+
+The rise in rtl_simulation_s comes mostly from the unchanged runs, whose wall times moved by up to 0.3 s each in
+either direction with the load on the machine. ``sweep_lengths`` itself took 0.05 s longer. Drawn mutant 103 still
+survives, as it is equivalent. The model tests pass (74), and the regenerated cases match tests/cases. We did not rerun
+the copies m19, m100, m103 and m100_held on the new case.
+
 Open
 ----
 
-- The first of those two loads (total_low never loaded) passes all twelve bench runs too (copy m103_zero). A level
-  reads total_low only when a sub-band's total is under 2^20, and the bench sees a level only through blanking near the
-  threshold, which no case reaches with so quiet a sub-band. It is not among the drawn mutants, but a case with a quiet
-  sub-band near its threshold would close it.
 - We ran no proof for survivors 19 and 100, no gate-level simulation and no mutants draw with another seed.
