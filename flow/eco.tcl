@@ -43,6 +43,47 @@ unset_timing_derate
 balance_tree $tree_settings 3 6.0 0
 read_sdc $::env(FLOW_SDC)
 
+# HOLD CELL TRIM
+# The tree stage repairs hold on estimated clocks, whose skew reads about twice the extracted one, and its delay cells
+# take three times their fast-corner delay at the slow corner. On the stream inputs that left HB4 cells worth 68 ps at
+# FF against 71 ps of hold slack, and setup 26 ps short at SS. Each delay cell on a path with less than 20 ps of
+# setup slack takes the master, itself or faster, that keeps at least 10 ps of hold slack at its output and leaves
+# the larger of its setup and hold slacks' minimum.
+set trim_masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cells {}
+foreach path [find_timing_paths -path_delay max -slack_max 20 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [string match HB* [get_property $cell ref_name]]} {
+      dict set hold_cells [get_full_name $cell] 1
+    }
+  }
+}
+set trimmed 0
+foreach name [dict keys $hold_cells] {
+  set inst [$block findInst $name]
+  set original [[$inst getMaster] getName]
+  set output [get_pins $name/Y]
+  set best $original
+  set best_score [expr {min([get_property $output slack_max], [get_property $output slack_min])}]
+  set faster [lsearch $trim_masters $original]
+  foreach master [lrange $trim_masters 0 [expr {$faster < 0 ? "end" : $faster - 1}]] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set hold [get_property $output slack_min]
+    set score [expr {min([get_property $output slack_max], $hold)}]
+    if {$hold >= 10.0 && $score > $best_score} {
+      set best $master
+      set best_score $score
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    incr trimmed
+    puts [format "eco: %s %s to %s, setup and hold slack at least %.1f ps" $name $original $best $best_score]
+  }
+}
+puts "eco: [dict size $hold_cells] delay cells on paths under 20 ps of setup slack, $trimmed stepped down"
+
 # HOLD AND SETUP
 # Hold keeps 10 ps in hand: shift mode counts the stream ports from the mean scan_clk arrival, which the lane trees
 # pull a few ps earlier than clk_core's mean.
