@@ -11,3 +11,5 @@ tree_v3,2026-12-25,3fc0bee,final,15.1,0.0,3.7,0,1,76594,54,80684,own clk_core tr
 tree_v4,2026-12-25,ca75ac8,final,13.8,0.0,6.5,0,1,76594,54,80086,14 fF clusters and damped balance; own check 348.4 ps insertion and 57.2 ps skew at SS (pass at SS TT FF)
 tree_v5,2026-12-25,b4ce8af,final,13.4,0.0,2.8,0,1,76594,54,80011,region buffers spread and SRAM leaves on larger gates; slew repair with test_mode free; ECO hold margin 10 ps; whole sign-off run
 tree_v6,2026-12-25,9333d28,final,17.4,0.0,4.8,0,1,76594,54,,tree_v5 routed database through the ECO of 9333d28; sign-off timing group: slack and electrical pass; clock-pin slew 64.3 ps at TT on 121 pins
+closure_base,2026-12-25,b7f74dc,final,16.2,0.0,5.8,0,1,76594,52.0,66201,current flow rebuilt from an empty build folder; whole sign-off: FAIL (rtl 4 registers; clock-pin slew 60.7 ps at TT on 38 pins; routing 1 M4 marker; electrical pending row stale)
+closure_fix1,2026-12-25,7c53572,final,15.3,0.0,3.4,0,0,76615,52.0,66423,closure fixes rebuilt from synthesis; whole sign-off: every check passes, failing only on the four stale pending rows; own checks pass (insertion 338.9 ps and skew 57.5 ps at SS; lane margin 35.4 ps)
