@@ -6,9 +6,9 @@ edge toward the timing controller and its east edge toward the video processor. 
 chip integration and what the chip must provide around it. The ports and their timing are in the Kermesite-PC interface
 note.
 
-The design is not signed off yet (see the README). The run of record for hand-off is not chosen, so every figure below
-comes from the development run ``tree_v6``, the routed database of ``tree_v5`` taken through the slew-bound ECO (run record
-"clk_core tree built by query"), and each figure names that run.
+The run of record for hand-off is ``closure_rel1``, the flow of commit 7dba2d9 built from an empty build folder
+(runs/closure.rst). Every figure below comes from its final database, its views or the checks run on them, and each
+figure names that run. The sign-off verdict for this database is given in the README and in runs/signoff_closure.rst.
 
 Hand-off views
 --------------
@@ -32,9 +32,9 @@ corner, so that no view mixes two corners.
      - Timing views from ``write_timing_model``, one session each, made from the functional hand-off constraints
        without port drivers and loads
    * - ``kermesite_pc.lef``
-     - Abstract from ``write_abstract_lef -bloat_occupied_layers``: 199.962 x 395.82 um, 125 signal pins on M4 (west
-       and east) and M5 (north and south), obstructions on M1 to M7, and the M8 and M9 straps as the ``VDD`` and ``VSS``
-       pins (54 and 55 shapes in ``tree_v6``)
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``. In ``closure_rel1`` it is 200.016 x 395.82 um,
+       with 125 signal pins on M4 (west and east) and M5 (north and south), obstructions on M1 to M7, and the M8 and M9
+       straps as the ``VDD`` and ``VSS`` pins (54 and 55 shapes)
    * - ``kermesite_pc.v``
      - Netlist of the final database without fill cells and well taps
    * - ``kermesite_pc.spef``
@@ -72,7 +72,8 @@ scan ports so that the gates' SE pins count as constrained. Every gate is open, 
        no other signal pin and none above M7, obstructions on exactly M1 to M7, supply pins on M8 and M9
      - ``rx_data0[0]`` and ``rx_data0[1]`` exchanged
 
-Results on ``tree_v6``, with the sign-off timing group run on the same database:
+We ran ``make views-check`` and ``make views-check-bad`` on the views of ``closure_rel1``, with the whole sign-off run
+of the same database as the reference for slack. The results follow.
 
 .. list-table::
    :header-rows: 1
@@ -83,23 +84,24 @@ Results on ``tree_v6``, with the sign-off timing group run on the same database:
      - Sign-off
      - Check
    * - ``func`` worst setup slack
-     - +17.38 ps
-     - +17.38 ps
+     - +12.83 ps
+     - +12.82 ps
      - pass
    * - ``func`` worst hold slack
-     - +18.24 ps
-     - +18.24 ps
+     - +20.55 ps
+     - +20.55 ps
      - pass
    * - ``shift`` worst setup slack
-     - +2758.78 ps
-     - +2758.78 ps
+     - +2669.74 ps
+     - +2669.74 ps
      - pass
    * - ``shift`` worst hold slack
-     - +4.80 ps
-     - +4.80 ps
+     - +4.72 ps
+     - +4.72 ps
      - pass
 
-The lane checks of the three timing views and the abstract passed as well, and each check failed on its bad input.
+The lane checks of the three timing views and the abstract passed as well, and each check failed on its bad input. The
+check compares the lane arcs with the lane table at SS and FF only. At TT it reads the arcs but has no table to compare.
 
 Lane timing
 -----------
@@ -116,18 +118,18 @@ derates and uncertainty, from an ideal edge at the pins. The lane clocks also ca
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Corner (``tree_v6``)
+   * - Corner (``closure_rel1``)
      - Lane setup arcs
      - Lane hold arcs
      - Insertion delay, ``rx_clk0`` / ``rx_clk1``
    * - SS
-     - -16.7 to +5.3 ps
-     - +31.4 to +69.5 ps
-     - 83 to 123 ps / 100 to 138 ps
+     - +21.8 to +45.9 ps
+     - -9.3 to +34.1 ps
+     - 82 to 122 ps / 99 to 136 ps
    * - FF
-     - -8.5 to +5.3 ps
-     - +16.1 to +36.6 ps
-     - 45 to 75 ps / 54 to 85 ps
+     - +11.8 to +23.7 ps
+     - -1.5 to +16.7 ps
+     - 45 to 75 ps / 54 to 83 ps
 
 The view check compares these arcs with the lane capture table. The table's slack holds the 5% derates on the delays,
 the uncertainty (30 ps setup, 10 ps hold) and the SDC's port drivers, so the check takes the derates and uncertainty back
@@ -137,15 +139,15 @@ pin-to-CK. What remains between the two is bounded as follows.
 
 - The table rounds slack and delays to 0.1 ps, which moves an expected value by at most 0.25 ps.
 - The table merges rising and falling data. Its derate correction can pick the other transition than its slack, which is
-  at most 5% of the pin-to-D spread (4.8 ps), 0.25 ps.
-- The table's BUFx4 drivers on a lane pin (0.66 to 0.68 fF) and on its clock pin (0.87 to 0.89 fF) cancel except for
-  their load difference, at most 0.23 fF at about 1.6 ps/fF at SS, so 0.4 ps.
+  at most 5% of the pin-to-D spread (11.4 ps in ``closure_rel1``), 0.6 ps.
+- The table's BUFx4 drivers on a lane pin (0.66 to 0.68 fF at SS in ``closure_rel1``) and on its clock pin (0.87 to
+  0.89 fF) cancel except for their load difference, at most 0.23 fF at about 1.6 ps/fF at SS, so 0.4 ps.
 - The BUFx4 gives the pins a slew of about 12 ps at SS where the view has an ideal edge. A buffer of that size gains
   about 0.28 ps of delay per ps of input slew at SS, so the first data cell and the first clock cell each move by about
   3.4 ps, and in the same direction, so their difference stays within that.
 
-Together these come to 4.3 ps, and the check allows 5 ps. In ``tree_v6`` the largest difference was 1.0 ps (setup on
-the falling edge at SS).
+Together these come to 4.6 ps, and the check allows 5 ps. In ``closure_rel1`` the largest difference was 1.0 ps, on the
+falling-edge setup arcs at SS.
 
 The block's budget of +/-60 ps between pin-to-D and pin-to-CK on every capture flop starts at its pins, and the data
 window of 175 ps either side of each edge is specified at the block pins too. The chip's routes from the front end to
@@ -159,7 +161,9 @@ Clocks and resets
 -----------------
 
 - ``clk_core`` is the chip PLL's 1.0 GHz clock, locked to the sample reference, and enters on the south edge. Its
-  insertion delay in the timing views is 282 to 356 ps at SS and 202 to 257 ps at FF (``tree_v6``).
+  insertion delay in the timing views is 278 to 364 ps at SS and 197 to 268 ps at FF (``closure_rel1``). The upper
+  figures are falling-edge arrivals. The clock tree check reads the rising edge and gives 338.4 ps at SS, against the
+  350 ps target.
 - ``rx_clk0`` and ``rx_clk1`` are forwarded by the front end with their lanes and must keep running during a lane reset.
 - Each reset is asserted asynchronously and released through a synchronizer in every domain that it clears, and every
   clock that a reset drives must run while it is low.
@@ -209,7 +213,7 @@ tester holds the three resets at 1 and the functional clocks at 0 during shift, 
 
    * - Ports
      - Domain
-     - Flops (``tree_v6``)
+     - Flops (``closure_rel1``)
      - Notes
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
@@ -225,18 +229,19 @@ tester holds the three resets at 1 and the functional clocks at 0 during shift, 
      - 384
      - Lane 1's capture flops, ordered as in chain 16
 
-The chains hold 9,850 flops in all. No chain crosses a domain, and none ends on a synchronizer's first stage. The DFT view
-for the tester is the shift hand-off constraints together with this table. The chain order of each chain is written by the
-flow's clock tree stage into ``reports/scan_chains`` of its build folder.
+The chains hold 9,850 flops in all, and in ``closure_rel1`` the scan shift check shifted every one of the 18 chains
+intact. No chain crosses a domain, and none ends on a synchronizer's first stage. The DFT view for the tester is the
+shift hand-off constraints together with this table. The chain order of each chain is written by the flow's clock tree
+stage into ``reports/scan_chains`` of its build folder.
 
 Power
 -----
 
 - M8 and M9 carry the block's supply mesh, and the abstract gives its straps as the ``VDD`` and ``VSS`` pins.
-- The chip's bump plan feeds each rail through 16 um bumps on a 50 um array per rail over the block. On this die that is
-  4 columns and 8 rows per rail (32 bumps each), centred on the die, with the VDD bumps at x = 25.0, 75.0, 125.0 and
-  175.0 um and y = 10.4 um and every 50 um above, and the VSS bumps 25 um north of them. The block's IR check feeds the M9
-  straps under each bump's footprint and assumes exactly that plan.
+- The chip's bump plan feeds each rail through 16 um bumps on a 50 um array per rail over the block. On the die of
+  ``closure_rel1`` that is 4 columns and 8 rows per rail (32 bumps each), centred on the die, with the VDD bumps at
+  x = 25.0, 75.0, 125.0 and 175.0 um and y = 10.4 um and every 50 um above, and the VSS bumps 25 um north of them. The
+  block's IR check feeds the M9 straps under each bump's footprint and assumes exactly that plan.
 - The block's own static IR drop is at most 2% per rail. A chip-level drop adds to it, so the chip's budget must leave
   room for the block's share.
 

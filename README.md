@@ -8,21 +8,19 @@ flat in ASAP7 at 1.0 GHz as the block `kermesite_pc`, with 23 SRAM macros.
 
 ![Final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_final.png)
 
-The picture shows the final routed database of run `tree_v5` (macros in blue, flops in yellow, other cells in green,
-clock tree cells in red), drawn by flow/layout_image.py from an outline dump; doc/images/layout_place.png is an earlier
-placed one.
+The picture shows the final routed database of run `closure_rel1` (macros in blue, flops in yellow, other cells in
+green, clock tree cells in red), drawn by flow/layout_image.py from an outline dump; doc/images/layout_place.png is an
+earlier placed one.
 
-**The design is not signed off.** The whole run of the `signoff` command on the final database of run `tree_v5` (flow
-of commit b4ce8af) gave SIGNOFF FAIL: 24 checks pass, rtl, clocks (clock-pin slew at TT) and electrical (slew on the
-copied clock gates' enable nets) fail, and routing (one M4 spacing marker) is open; every miss stands in signoff/pending
-with its figure (runs/signoff_tree_v5.rst). Setup and hold pass in both modes at every corner, and so do DRC, LVS and IR
-drop. The design is flat, so its sign-off timing is the flat timing of that run. The RTL is frozen at commit e4e6aad
-(runs/rtl_freeze.rst).
+**The design is signed off at release 1.0.** Run `closure_rel1` built the flow of commit 7dba2d9 from an empty build
+folder (`make gds`, 8 threads), and the whole `signoff` run on its final database gave SIGNOFF PASS with nothing pending
+(runs/signoff_closure.rst). The project's own checks (`make checks`) pass on the same database. The design is flat, so
+its sign-off timing is the flat timing of that run.
 
 ## Targets and results
 
-All figures come from run `tree_v5`, the flow of commit b4ce8af built to GDS, with the whole `signoff` run on its final
-database (runs/signoff_tree_v5.rst) and the project's own scripts (`make checks`).
+All figures come from run `closure_rel1` (flow of commit 7dba2d9), from the whole `signoff run` on its final database
+(recorded in runs/signoff.csv) and from the project's own scripts (`make checks`) on the same database.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,45 +28,52 @@ database (runs/signoff_tree_v5.rst) and the project's own scripts (`make checks`
 | Bench runs on RTL, gate simulation | all pass | 12 of 12; 24 of 24 | sign-off run |
 | Line and branch coverage | 90% each | 99.86% and 98.79% | sign-off run |
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | sign-off run |
-| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +13.4 ps (func, SS) | sign-off run |
-| Hold, both modes, SS/TT/FF | slack at least 0 | +2.8 ps worst | sign-off run |
-| Port skew, clk_core | 50 ps | 9.8 ps (SS) | sign-off run |
-| Clock-pin slew at TT | 60 ps | 65.8 ps, 169 pins (miss) | sign-off run |
-| Data slew | Liberty's (0.32 ns at SS) | 0.368 ns, 30 pins (miss) | sign-off run |
-| clk_core insertion delay, SS / TT / FF | 350 ps | 332.7 / 271.1 / 240.8 ps | own script |
-| clk_core skew, SS / TT / FF | 80 ps | 46.8 / 38.6 / 36.2 ps | own script |
-| Lane pin-to-D minus pin-to-CK, both edges, SS and FF | +/-60 ps | -50.2 to -7.5 ps | own script (doc/lane_table.rst) |
+| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +12.8 ps (func, SS) | sign-off run |
+| Hold, both modes, SS/TT/FF | slack at least 0 | +4.4 ps worst (FF) | sign-off run |
+| Port skew, clk_core | 50 ps | 23.1 ps (SS) | sign-off run |
+| Clock-pin slew at TT | 60 ps | 52.2 ps | sign-off run |
+| Data slew | Liberty's (0.32 ns at SS) | 0.301 ns | sign-off run |
+| clk_core insertion delay, SS / TT / FF | 350 ps | 338.4 / 279.8 / 251.1 ps | own script |
+| clk_core skew, SS / TT / FF | 80 ps | 56.9 / 51.8 / 52.6 ps | own script |
+| Lane pin-to-D minus pin-to-CK, both edges, SS and FF | +/-60 ps | within +/-24.6 ps (35.4 ps margin) | own script (doc/lane_table.rst) |
 | Scan shift through every chain | 18 chains | 18 of 18 (9,850 flops) | own script |
-| SLVT share | at most 32% | 7.48% | own script |
-| Starting utilization | 52% | 51.96% (core 195.6 x 391.5 um) | own script |
-| Static IR drop per rail | 2% | VDD 1.32%, VSS 1.50% | sign-off run |
-| Power, workload run, TT | (reported) | 75.3 mW (SRAM power at the specification's estimate) | sign-off run |
+| SLVT share | at most 32% | 7.57% | own script |
+| Starting utilization | 52% | 51.98% (core 195.7 x 391.5 um) | own script |
+| Die area (outline goal) | at most 79,200 um2 | 79,170 um2 | sign-off run |
+| Static IR drop per rail | 2% | VDD 1.30%, VSS 1.47% | sign-off run |
+| Power, workload run, TT | (reported) | 75.4 mW (SRAM power at the specification's estimate) | sign-off run |
 | Signal layers | M1 to M7 | M2 to M7 used, M8/M9 power only | sign-off run |
 | DRC, LVS | clean | DRC 0 markers, LVS pass | sign-off run |
-| Router markers | none | 1 (M4 spacing at DL1/DL0, open) | sign-off run |
-| Register equivalence with the RTL | every register | 4 of 10,060 unmatched (miss) | sign-off run |
-| Cells | about 50,000 (estimate) | 71,842 after synthesis, 80,011 placed | sign-off run, own script |
+| Router markers | none | 0 | sign-off run |
+| Register equivalence with the RTL | every register | 10,044 of 10,044 | sign-off run |
+| Cells | about 50,000 (estimate) | 72,052 after synthesis, 80,317 placed | sign-off run, own script |
 
-## Status
+SRAM timing rests on the macros' typical-only views (derated by 10% either way), so paths through a macro are
+estimates, and so is SRAM power.
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/design_review.rst), the bit-exact
-model, the full RTL at `REPLICA_COUNT` = 8 and its freeze, the self-checking bench with twelve runs, coverage and mutants,
-the constraints of both modes, the flow through placement, scan stitching, the project's own clk_core tree
-(flow/clock_tree.tcl), routing, a scripted ECO on the routed database, fill and GDS, the hand-off views (`make views`), the
-project's own check scripts, and a whole sign-off run with its pending list.
+## Release 1.0
 
-Open, each in signoff/pending with its cause:
+Closed:
 
-- rtl: four FFT control registers are unmatched because synthesis merges `count[9]` and removes the low carry-save bits
-  of the twiddle multipliers, which then have no partner; the fix is to keep those registers' names through synthesis.
-- clocks: clock-pin slew at TT. The clock balance now bounds slew (commit 9333d28). Run `tree_v6` took the routed
-  database of tree_v5 through the ECO of that commit: sign-off's timing group then passes slack and electrical, but
-  clock-pin slew is still 64.3 ps at TT on 121 pins (runs/clock_tree.rst). A full rebuild and a whole sign-off run of
-  the current commit have not been made.
-- electrical: slew on the copied clock gates' enable and test-enable nets, 0.368 ns in tree_v5. The ECO now repairs slew
-  35% under the limits (commit c1b67f5), and tree_v6 passes electrical; the whole run of record is still tree_v5's.
-- routing: one M4 spacing marker between DL1's top pin and DL0, which stand abutted; it needs a one-track gap between
-  stacked macros and so a new placement.
+- The specification (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/design_review.rst), the bit-exact model,
+  the RTL at `REPLICA_COUNT` = 8 with its freeze and the two changes after it (runs/rtl_freeze.rst), the self-checking
+  bench with twelve runs, coverage and mutants (runs/mutants.rst).
+- The constraints of both modes, the flow from synthesis to GDS with the project's own clock trees and a scripted ECO
+  stage, the project's own check scripts, and the hand-off views with their checks (`make views`, `make views-check`,
+  doc/integration.rst).
+- Sign-off: the whole run of `closure_rel1` passes with an empty signoff/pending (runs/signoff_closure.rst). The misses
+  of the earlier runs and their fixes are in runs/closure.rst.
+
+Open and weak points, none of them a sign-off miss:
+
+- Three drawn mutants survive the bench and are equivalent at the ports. One is proved on its unit; for the other two
+  the record gives an argument, not a proof (runs/mutants.rst). The sign-off command refuses a tb/pending beside
+  signoff/pending, so they are listed in that record only.
+- The equivalence proof's failing variants take over ten minutes each and are not in CI; their failing runs are in
+  runs/mutants.rst.
+- clk_core insertion leaves 11.6 ps to its limit at SS; the latest leaves are the FFT delay lines behind the flattened
+  FFT gates. Worst hold is +4.4 ps at FF, on two back-to-back flops of the FFT delay line.
+- The release run (`signoff run --release`) and its comparison with these figures are in runs/release_1.0.rst.
 
 ## Layout of the repository
 
@@ -90,9 +95,11 @@ Open, each in signoff/pending with its cause:
 power, global placement, scan stitching, repair, detailed placement, clock trees (`cts`), global route, detailed route
 (`route`), ECO (`eco`: slew repair, extraction, clock balance and hold and setup repair on the routed database, then a
 full detailed route), fill and final reports (`final`). Each stage reruns when the content of one of its inputs changes.
-`make views` writes the hand-off views into `build/flow/views`: a Liberty timing view for each of SS, TT and FF, the
-abstract LEF, the netlist, and copies of the GDS, the SPEF and both modes' SDC. The design is flat, so its sign-off
-timing is the flat timing of the final database.
+`make views` writes the hand-off views into `build/flow/views`: each mode's SDC with resolved values, a Liberty timing
+view for each of SS, TT and FF, the abstract LEF, the netlist without fill and taps, and copies of the GDS and the SPEF.
+`make views-check` reads them back (the SDC in a fresh OpenSTA session against the sign-off run's slack, the lane arcs
+against the lane table, the LEF against the pin plan), and `make views-check-bad` shows each of those checks failing on
+its bad input. The design is flat, so its sign-off timing is the flat timing of the final database.
 
 ## Tools
 
@@ -103,8 +110,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 ## Test command
 
 `make ci`, which `.ci/run` calls. It runs the model tests, the check that the committed cases are what the generator
-writes, the unit benches, the four-state reset check and its failing case, the sign-off command's function checks (lock,
-design, bench, coverage, mutants), the flow through placement with `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. `make signoff` rebuilds to GDS and runs the whole sign-off and the
-project's own scripts; it takes hours and is not part of CI. `make checks-cases` shows each own script failing on its bad
-input.
+writes, the unit benches, the SAT proof of the twiddle multiplier's zero carry bits and its failing case, the
+equivalence proof of the mutated total_low load, the four-state reset check and its failing case, the sign-off command's
+function checks (lock, design, bench, coverage, mutants), the flow through placement with `signoff run --early` on the
+placed database, and the floorplan and scan check with its failing case. `make signoff` rebuilds to GDS and runs the
+whole sign-off and the project's own scripts (`SIGNOFF_FLAGS`, default `-j` at the flow's thread count, passes flags to
+the sign-off command); it takes hours and is not part of CI. CI in a clean clone of commit ff719e9 gave 18 passed, 0
+failed. `make checks-cases` shows each own script failing on its bad input.
