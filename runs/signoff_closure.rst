@@ -43,4 +43,5 @@ shift capture premise holds.
 
 The worst setup path runs from the FFT's stage 5 output into the twiddle multiplier's carry-save register; the worst hold
 is between two back-to-back flops of the FFT's delay line 5 at FF. Against closure_fix1, whose ECO had no hold cell
-trim, setup is 2.5 ps lower and hold 1.0 ps higher; every other figure is within 0.1 ps or equal (runs/closure.rst).
+trim, setup is 2.5 ps lower, hold 1.0 ps higher and clk_core port skew 0.5 ps lower; the other figures differ by under
+1 ps or not at all (runs/closure.rst).
