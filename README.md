@@ -73,7 +73,9 @@ Open and weak points, none of them a sign-off miss:
   runs/mutants.rst.
 - clk_core insertion leaves 11.6 ps to its limit at SS; the latest leaves are the FFT delay lines behind the flattened
   FFT gates. Worst hold is +4.4 ps at FF, on two back-to-back flops of the FFT delay line.
-- The release run (`signoff run --release`) and its comparison with these figures are in runs/release_1.0.rst.
+
+The release run (`signoff run --release`) on the same database also gave SIGNOFF PASS, and every figure in the table
+above reads the same in it (runs/release_1.0.rst).
 
 ## Layout of the repository
 
