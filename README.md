@@ -73,6 +73,9 @@ Open and weak points, none of them a sign-off miss:
   runs/mutants.rst.
 - clk_core insertion leaves 11.6 ps to its limit at SS; the latest leaves are the FFT delay lines behind the flattened
   FFT gates. Worst hold is +4.4 ps at FF, on two back-to-back flops of the FFT delay line.
+- The SS timing view gives clk_core insertion up to 364 ps, a falling-edge arrival; the own check reads rising edges,
+  which the flops use (doc/integration.rst). Part of the Liberty check's error bound is carried over from an earlier
+  run and was not measured again on closure_rel1.
 
 The release run (`signoff run --release`) on the same database also gave SIGNOFF PASS, and every figure in the table
 above reads the same in it (runs/release_1.0.rst).
