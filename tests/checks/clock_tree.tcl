@@ -1,7 +1,5 @@
 source tests/checks/common.tcl
 set check "clock tree check"
-set insertion_limit 350.0
-set skew_limit 80.0
 
 # CORNERS
 if {![info exists ::env(CHECK_CORNER)]} {
@@ -34,12 +32,19 @@ foreach cell [get_cells *] {
 item tree_$corner [expr {$tree_cells > 0}] "$tree_cells buffers and inverters on the clk_core network"
 
 # SINKS
-# Latency is the rising edge's arrival at a sink less its arrival at the clk_core pin, with the SDC's OCV derates
-# removed: the largest late arrival gives the insertion delay, and skew is that less the smallest early arrival.
+# Latency is an edge's arrival at a sink less the same edge's arrival at the clk_core pin, so the source latency
+# drops out, and the SDC's OCV derates are removed. The largest late arrival gives the insertion delay, and skew is
+# that less the smallest early arrival. The tree holds buffers only, so every latency must lie within half a period.
+# One outside it means an edge came through an inversion or not at all, and the sink counts as not measured.
 unset_timing_derate
-set source_late [port_arrival clk_core arrival_max_rise]
-set source_early [port_arrival clk_core arrival_min_rise]
+set edges {rise fall}
+foreach edge $edges {
+  set source_late($edge) [port_arrival clk_core arrival_max_$edge]
+  set source_early($edge) [port_arrival clk_core arrival_min_$edge]
+}
+set half_period 500
 set sinks {}
+set unmeasured {}
 set other_flops 0
 set unclocked_flops 0
 set sram_misses {}
@@ -68,9 +73,22 @@ foreach cell [get_cells *] {
       }
       continue
     }
-    set late [expr {[get_property $pin arrival_max_rise] - $source_late}]
-    set early [expr {[get_property $pin arrival_min_rise] - $source_early}]
-    lappend sinks [list [get_full_name $pin] $kind $late $early]
+    set latencies {}
+    foreach edge $edges {
+      lappend latencies [expr {[get_property $pin arrival_max_$edge] - $source_late($edge)}] \
+        [expr {[get_property $pin arrival_min_$edge] - $source_early($edge)}]
+    }
+    set measured 1
+    foreach latency $latencies {
+      if {!($latency >= 0 && $latency < $half_period)} {
+        set measured 0
+      }
+    }
+    if {!$measured} {
+      lappend unmeasured [get_full_name $pin]
+      continue
+    }
+    lappend sinks [list [get_full_name $pin] $kind {*}$latencies]
   }
   if {$found == 0 && $kind eq "sram"} {
     lappend sram_misses "[get_full_name $cell] (no clock pin)"
@@ -78,36 +96,48 @@ foreach cell [get_cells *] {
 }
 set flop_count [llength [lsearch -all -index 1 $sinks flop]]
 set sram_count [llength [lsearch -all -index 1 $sinks sram]]
-item sinks_$corner [expr {$flop_count > 0 && $sram_count > 0 && [llength $sram_misses] == 0}] \
-  "$flop_count flop and $sram_count SRAM clock pins on clk_core, $other_flops flops on other clocks and $unclocked_flops on none; SRAM clock pins off clk_core: [llength $sram_misses] [lrange $sram_misses 0 2]"
+item sinks_$corner [expr {$flop_count > 0 && $sram_count > 0 && [llength $sram_misses] == 0 && [llength $unmeasured] == 0}] \
+  "$flop_count flop and $sram_count SRAM clock pins on clk_core, $other_flops flops on other clocks and $unclocked_flops on none; SRAM clock pins off clk_core: [llength $sram_misses] [lrange $sram_misses 0 2]; latency outside 0 to $half_period ps: [llength $unmeasured] [lrange $unmeasured 0 2]"
 if {[llength $sinks] == 0} {
   finish $check
 }
 
 set table [open $check_dir/clock_tree_$corner.csv w]
-puts $table "pin,kind,late_ps,early_ps"
+puts $table "pin,kind,rise_late_ps,rise_early_ps,fall_late_ps,fall_early_ps"
 foreach sink $sinks {
-  puts $table [join [list {*}[lrange $sink 0 1] [format %.1f [lindex $sink 2]] [format %.1f [lindex $sink 3]]] ,]
+  puts $table [join [list {*}[lrange $sink 0 1] {*}[lmap latency [lrange $sink 2 end] {format %.1f $latency}]] ,]
 }
 close $table
 
 # FIGURES
+# Every clk_core sink (flops and SRAM clock pins) captures on the rising edge, so the insertion and skew bounds apply
+# to it. The falling edge is measured on the same basis and printed for the timing views, without a bound.
 proc extreme {sinks index order} {
   return [lindex [lsort -real -$order -index $index $sinks] 0]
 }
-set latest [extreme $sinks 2 decreasing]
-set earliest [extreme $sinks 3 increasing]
-set insertion [lindex $latest 2]
-set skew [expr {$insertion - [lindex $earliest 3]}]
-set ranges {}
-foreach kind {flop sram} {
-  set group [lmap index [lsearch -all -index 1 $sinks $kind] {lindex $sinks $index}]
-  lappend ranges [format "%ss %.1f to %.1f" $kind [lindex [extreme $group 3 increasing] 3] \
-    [lindex [extreme $group 2 decreasing] 2]]
+foreach edge {rising falling} late_index {2 4} suffix {"" _fall} {
+  set early_index [expr {$late_index + 1}]
+  set latest [extreme $sinks $late_index decreasing]
+  set earliest [extreme $sinks $early_index increasing]
+  set insertion [lindex $latest $late_index]
+  set skew [expr {$insertion - [lindex $earliest $early_index]}]
+  set ranges {}
+  foreach kind {flop sram} {
+    set group [lmap index [lsearch -all -index 1 $sinks $kind] {lindex $sinks $index}]
+    lappend ranges [format "%ss %.1f to %.1f" $kind [lindex [extreme $group $early_index increasing] $early_index] \
+      [lindex [extreme $group $late_index decreasing] $late_index]]
+  }
+  set basis "$edge edge, not derated"
+  set insertion_text [format "%.1f ps %s, at %s" $insertion $basis [lindex $latest 0]]
+  set skew_text [format "%.1f ps %s, from %.1f at %s to %.1f at %s" $skew $basis \
+    [lindex $earliest $early_index] [lindex $earliest 0] $insertion [lindex $latest 0]]
+  if {$edge eq "rising"} {
+    item insertion_$corner [expr {$insertion <= $insertion_limit($corner)}] \
+      [format "%s (limit %g); %s ps" $insertion_text $insertion_limit($corner) [join $ranges ", "]]
+    item skew_$corner [expr {$skew <= $skew_limit($corner)}] [format "%s (limit %g)" $skew_text $skew_limit($corner)]
+  } else {
+    note "insertion_fall_$corner $insertion_text; [join $ranges {, }] ps"
+    note "skew_fall_$corner $skew_text"
+  }
 }
-item insertion_$corner [expr {$insertion <= $insertion_limit}] \
-  [format "%.1f ps at %s (limit %.0f); %s ps" $insertion [lindex $latest 0] $insertion_limit [join $ranges ", "]]
-item skew_$corner [expr {$skew <= $skew_limit}] \
-  [format "%.1f ps, from %.1f at %s to %.1f at %s (limit %.0f)" $skew [lindex $earliest 3] [lindex $earliest 0] \
-  $insertion [lindex $latest 0] $skew_limit]
 finish "$check $corner"

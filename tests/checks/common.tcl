@@ -1,10 +1,11 @@
 source flow/config.tcl
-# CHECK_DIR moves the outputs, as the bad-input cases do; extracted parasitics stay in build/checks.
+# CHECK_DIR moves the outputs, as the bad-input cases do. Extracted parasitics go with them, so that runs on two
+# databases never share a SPEF.
 set check_dir build/checks
 if {[info exists ::env(CHECK_DIR)]} {
   set check_dir $::env(CHECK_DIR)
 }
-set parasitics_dir build/checks/parasitics
+set parasitics_dir $check_dir/parasitics
 file mkdir $check_dir
 set failures 0
 
@@ -27,6 +28,53 @@ proc finish {check} {
 proc stop {check name detail} {
   item $name 0 $detail
   finish $check
+}
+
+# BOUNDS
+# Clock tree bounds are per corner, on the rising edge. CHECK_BOUNDS names a Tcl file that overrides them for one
+# database. The file may set these variables only, so that a misspelt name cannot leave a default in force.
+array set insertion_limit {SS 350.0 TT 350.0 FF 350.0}
+array set skew_limit {SS 80.0 TT 80.0 FF 80.0}
+set lane_margin 25.0
+set bounds_source "the defaults"
+
+if {[info exists ::env(CHECK_BOUNDS)]} {
+  set bounds_source $::env(CHECK_BOUNDS)
+  set bounds_errors {}
+  set message ""
+  set globals [concat [info globals] globals]
+  if {![file isfile $bounds_source]} {
+    lappend bounds_errors "no bounds file '$bounds_source'"
+  } elseif {[catch {source $bounds_source} message]} {
+    lappend bounds_errors "$bounds_source: $message"
+  }
+  foreach name [info globals] {
+    if {$name ni $globals} {
+      lappend bounds_errors "$bounds_source sets $name, which no check reads"
+    }
+  }
+  if {[catch {
+    foreach corner {SS TT FF} {
+      foreach value [list $insertion_limit($corner) $skew_limit($corner) $lane_margin] {
+        if {![string is double -strict $value]} {
+          error "$bounds_source sets a bound to '$value'"
+        }
+      }
+    }
+    if {[array size insertion_limit] != 3 || [array size skew_limit] != 3} {
+      error "$bounds_source adds a corner other than SS, TT and FF"
+    }
+  } message]} {
+    lappend bounds_errors $message
+  }
+  if {[llength $bounds_errors]} {
+    puts [format "%-4s %-30s %s" FAIL bounds [join $bounds_errors "; "]]
+    puts "bounds: 1 failing items"
+    exit 1
+  }
+}
+if {![info exists ::env(CHECK_CORNER)]} {
+  puts "NOTE bounds from $bounds_source"
 }
 
 # DATABASE
@@ -119,8 +167,9 @@ proc load_timing {database corner} {
 }
 
 # PARASITICS
-# A routed database takes the flow's SPEF beside it when that was written after it; otherwise it is extracted once
-# with the platform's rules (ASAP7 has one set for every corner), and the SPEF is kept in build/checks. An unrouted
+# A routed database takes the flow's SPEF beside it when that was written after it. Otherwise it is extracted once
+# with the platform's rules (ASAP7 has one set for every corner) into the parasitics folder. The SPEF is reused only
+# while its stamp names the same database, time and case, because a case extracts its edited netlist. An unrouted
 # database gets placement estimates.
 proc load_parasitics {database} {
   global platform_dir parasitics_dir
@@ -139,11 +188,26 @@ proc load_parasitics {database} {
   if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
     file mkdir $parasitics_dir
     set spef $parasitics_dir/[file rootname [file tail $database]].spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    set stamp [list [file normalize $database] [file mtime $database]]
+    if {[info exists ::env(CHECK_CASE)]} {
+      lappend stamp [file normalize $::env(CHECK_CASE)]
+    }
+    set stamp_file $spef.source
+    set kept ""
+    if {[file exists $spef] && [file exists $stamp_file]} {
+      set input [open $stamp_file]
+      set kept [string trim [read $input]]
+      close $input
+    }
+    if {$kept ne $stamp} {
+      file delete $stamp_file
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
       write_spef $spef.[pid]
       file rename -force $spef.[pid] $spef
+      set output [open $stamp_file w]
+      puts $output $stamp
+      close $output
     }
   }
   read_spef $spef

@@ -65,8 +65,8 @@ if {![info exists ::env(CHECK_CORNER)]} {
   note "table in $check_dir/lane_table.rst and $check_dir/lane_table.csv"
 
   # MARGIN
-  # Every row keeps at least 25 ps to the budget at both corners, so that the chip's lane routes have room.
-  set margin_target 25.0
+  # Every row keeps at least lane_margin (25 ps unless a bounds file sets it) to the budget at both corners, so that
+  # the chip's lane routes have room.
   set smallest 1e9
   set worst_row ""
   foreach row $rows {
@@ -81,8 +81,8 @@ if {![info exists ::env(CHECK_CORNER)]} {
       set worst_row "$pin $edge $corner"
     }
   }
-  item margin [expr {[llength $rows] == 24 && $smallest >= $margin_target}] [format \
-    "smallest margin to the budget %.1f ps (%s), at least %.0f; %d rows" $smallest $worst_row $margin_target [llength $rows]]
+  item margin [expr {[llength $rows] == 24 && $smallest >= $lane_margin}] [format \
+    "smallest margin to the budget %.1f ps (%s), at least %g; %d rows" $smallest $worst_row $lane_margin [llength $rows]]
   finish $check
 }
 
