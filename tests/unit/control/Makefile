@@ -1,7 +1,8 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_io/control
+THREADS ?= 2
 SOURCES := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/control_input.sv control_tb.sv
-VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module control_tb
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module control_tb
 
 # REPLICA_COUNT and seed of each run
 RUNS := 8:1 8:2 6:3 9:4

@@ -1,5 +1,6 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_fft
+THREADS ?= 3
 LIBRARY := $(BUILD)/lib
 RTL := $(addprefix $(ROOT)/rtl/,kermesite_pkg.sv clock_gate.sv twiddle_rom.sv fft_halve.sv fft_saturate.sv \
   fft_butterfly.sv fft_carry_save.sv fft_twiddle_multiplier.sv fft_twiddle.sv fft_delay_flops.sv fft_delay_single.sv \
@@ -7,7 +8,7 @@ RTL := $(addprefix $(ROOT)/rtl/,kermesite_pkg.sv clock_gate.sv twiddle_rom.sv ff
 MODELS := $(ROOT)/tests/models/fakeram7_128x64.v $(ROOT)/tests/models/fakeregfile_64x64.v \
   $(ROOT)/tests/models/fakeregfile_32x46.v fakeram_256x64.v
 VECTORS := $(BUILD)/vectors.txt
-VERILATOR_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module fft_tb
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fft_tb
 SEED ?= 1
 
 .PHONY: sim sim-icarus sim-bad rom-check synth timing all

@@ -1,5 +1,6 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_io/lane
+THREADS ?= 2
 SOURCES := $(ROOT)/rtl/kermesite_pkg.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/reset_sync.sv \
   $(ROOT)/rtl/lane_receiver.sv $(ROOT)/rtl/lane_fifo.sv lane_tb.sv
 
@@ -15,7 +16,7 @@ sim: $(BUILD)/Vlane_tb
 
 $(BUILD)/Vlane_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module lane_tb \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lane_tb \
 	  -Mdir $(BUILD)/obj -o $(BUILD)/Vlane_tb $(SOURCES) > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
 
 # Four-state run of the nominal pair

@@ -1,5 +1,6 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_io/result
+THREADS ?= 2
 SOURCES := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/result_output.sv result_tb.sv
 SEEDS := 1 2 3
 
@@ -14,7 +15,7 @@ sim: $(BUILD)/Vresult_tb
 
 $(BUILD)/Vresult_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module result_tb \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module result_tb \
 	  -Mdir $(BUILD)/obj -o $@ $(SOURCES) > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
 
 # Four-state run

@@ -198,9 +198,21 @@ equivalence proof of the mutated total_low load, the four-state reset check and 
 function checks (lock, design, bench, coverage, mutants), the flow through placement with `signoff run --early` on the
 placed database, and the floorplan and scan check with its failing case. For release 1.1 it applies the patch and runs
 the patched model tests, control, scheduler and spectral unit benches, and the sign-off command's lock, design and
-bench checks of the ECO configuration. `make signoff` rebuilds release 1.0 and release 1.1 to GDS, runs both sign-off
-configurations side by side (`SIGNOFF_FLAGS` and `MONITOR_SIGNOFF_FLAGS`, default `-j 7` each) and then the project's
-own checks on both databases; it takes hours and is not part of CI. `.ci/run` in a clean clone of commit 22f219d
-(with `CI_THREADS=6`, beside other runs) gave 24 passed, 0 failed; the six release 1.1 steps took 232 s of its 2,030 s,
-and the flow through placement 1,002 s. Later commits change documents, records and dead code of the cone finder only.
-`make checks-cases` shows each own script failing on its bad input.
+bench checks of the ECO configuration.
+
+The steps run side by side within `CI_THREADS` threads (default 8). The flow through placement takes half of them and
+the function checks share the other half, with two threads for each sign-off run and unit bench and one for each other
+step. When the flow ends, the floorplan check takes its threads and the early sign-off run the rest. Steps that write
+the same build folder run in turn, because the flow and both floorplan checks share build/flow and the two four-state
+runs share build/xcheck. A step whose prerequisite failed is not run and counts as failed. Each step writes its log in
+build/ci and prints PASS or FAIL with its time when it ends, and the run ends with the counts and the wall time.
+
+`make ci` from an empty build folder with `CI_THREADS=8`, beside other jobs (load average 3.0 at the start and 11.1 at
+the end), gave 24 passed, 0 failed in 952 s. The function checks were done after about 540 s. The flow took 884 s and
+the early sign-off run 68 s after it, so the flow sets the time. Its global placement runs on one thread for most of
+its length, so more threads for the flow would not shorten it. The serial script took 2,030 s in a clean clone of
+commit 22f219d (`CI_THREADS=6`, beside other runs).
+
+`make signoff` rebuilds release 1.0 and release 1.1 to GDS, runs both sign-off configurations side by side
+(`SIGNOFF_FLAGS` and `MONITOR_SIGNOFF_FLAGS`, default `-j 7` each) and then the project's own checks on both databases.
+It takes hours and is not part of CI. `make checks-cases` shows each own script failing on its bad input.
