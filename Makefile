@@ -340,6 +340,98 @@ monitor-checks:
 		CHECKS_DIR=build/checks_monitor CHECK_TARGETS="check-clock-tree check-threshold-share check-lane-table \
 		check-scan-shift check-shift-capture"
 
+# RELEASE 1.2: POWER RECOVERY
+# A stage on release 1.1's final database: clock gates for registers that hold on ungated leaves, found and proved
+# from release 1.1's netlist, and logic cells with slack stepped down. Repair and finish are release 1.1's scripts on
+# the new folder. Stages rerun on content, as above.
+POWER := build/power
+POWER_FLOW := $(POWER)/flow
+POWER_STAMPS := $(POWER)/stamps
+POWER_ENV := FLOW_BUILD=$(POWER_FLOW) ECO_START=$(MONITOR_FLOW)/6_final.odb ECO_GATES=$(POWER)/plan/gates.json \
+	ECO_HOLD_MARGIN=6
+
+.PHONY: power-plan power power-gds power-frozen power-checks power-image power-views power-views-check
+
+power-plan: $(POWER)/plan/gates.json
+power: $(POWER_FLOW)/6_final.odb
+power-gds: $(POWER_FLOW)/6_final.gds
+
+$(POWER_STAMPS)/plan.sum: $(MONITOR_FLOW)/6_final.v eco/gate_enables.py eco/cone_patch.py FORCE
+	$(content_stamp)
+$(POWER)/plan/gates.json: $(POWER_STAMPS)/plan.sum
+	@mkdir -p $(POWER)/plan
+	python3 eco/gate_enables.py $(MONITOR_FLOW)/6_final.v $@ --liberty $(MONITOR_LIBERTY) \
+		> $(POWER)/plan/plan.log 2>&1 || (tail -20 $(POWER)/plan/plan.log; false)
+	@tail -1 $(POWER)/plan/plan.log
+
+$(POWER_STAMPS)/eco.sum: $(POWER)/plan/gates.json $(MONITOR_FLOW)/6_final.odb $(FLOW_SDC) $(FLOW_CONFIG) \
+		flow/corners.tcl eco/power.tcl FORCE
+	$(content_stamp)
+$(POWER_FLOW)/2_route.odb: $(POWER_STAMPS)/eco.sum
+	@mkdir -p $(POWER_FLOW)/logs
+	ln -sfn $(abspath $(FLOW_BUILD)/lib) $(POWER_FLOW)/lib
+	$(POWER_ENV) $(OPENROAD) eco/power.tcl > $(POWER_FLOW)/logs/1_power.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/1_power.log; false)
+	@grep "^eco: [0-9]" $(POWER_FLOW)/logs/1_power.log | tail -5
+
+$(POWER_STAMPS)/repair.sum: $(POWER_FLOW)/2_route.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
+		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl eco/shift_hold.tcl eco/swap.tcl constraints/shift.sdc FORCE
+	$(content_stamp)
+$(POWER_FLOW)/3_repair.odb: $(POWER_STAMPS)/repair.sum
+	$(POWER_ENV) $(OPENROAD) eco/extract.tcl > $(POWER_FLOW)/logs/2_extract.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/2_extract.log; false)
+	$(POWER_ENV) $(OPENROAD) eco/repair.tcl > $(POWER_FLOW)/logs/2_repair.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/2_repair.log; false)
+	@grep "^eco:" $(POWER_FLOW)/logs/2_repair.log | tail -3
+	$(POWER_ENV) $(OPENROAD) eco/shift_hold.tcl > $(POWER_FLOW)/logs/2_shift_hold.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/2_shift_hold.log; false)
+	@grep "^eco:" $(POWER_FLOW)/logs/2_shift_hold.log | tail -1
+	$(POWER_ENV) $(OPENROAD) eco/swap.tcl > $(POWER_FLOW)/logs/2_swap.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/2_swap.log; false)
+	@grep "^eco:" $(POWER_FLOW)/logs/2_swap.log | tail -1
+
+$(POWER_STAMPS)/final.sum: $(POWER_FLOW)/3_repair.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
+		flow/report_stage.tcl eco/finish.tcl FORCE
+	$(content_stamp)
+$(POWER_FLOW)/6_final.odb: $(POWER_STAMPS)/final.sum
+	$(POWER_ENV) $(OPENROAD) eco/finish.tcl > $(POWER_FLOW)/logs/3_final.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/3_final.log; false)
+	$(LAYOUT_IMAGE) -rd in_file=$(POWER_FLOW)/reports/layout_final.txt -rd out_file=$(POWER_FLOW)/reports/layout_final.png
+	@grep -A30 "^# final:" $(POWER_FLOW)/logs/3_final.log | head -24
+
+$(POWER_FLOW)/6_final.gds: $(POWER_FLOW)/6_final.odb flow/stream_gds.py
+	klayout -zz -rd design_name=kermesite_pc -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd in_def=$(POWER_FLOW)/6_final.def -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
+		-rd out_file=$@ -r flow/stream_gds.py > $(POWER_FLOW)/logs/4_gds.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/4_gds.log; false)
+	@grep "^stream:" $(POWER_FLOW)/logs/4_gds.log
+
+# The [frozen] table of release 1.2's configuration follows the plan and the stage's removed cells; it is committed,
+# and this target writes it again after the stage has run.
+power-frozen: $(POWER_FLOW)/2_route.odb eco/frozen_except.py
+	python3 eco/frozen_except.py $(POWER)/plan/gates.json $(POWER_FLOW)/reports/eco_patch_removed.txt \
+		signoff/kermesite_pc_power.frozen.toml
+
+# The stage's cells marked on release 1.2's layout.
+power-image: $(POWER_FLOW)/6_final.odb eco/image_dump.tcl
+	FLOW_BUILD=$(POWER_FLOW) $(OPENROAD) eco/image_dump.tcl > $(POWER_FLOW)/logs/image.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/image.log; false)
+	$(LAYOUT_IMAGE) -rd in_file=$(POWER_FLOW)/reports/layout_eco.txt -rd out_file=$(POWER_FLOW)/reports/layout_eco.png
+
+# Release 1.2's hand-off views, and their checks against its own sign-off run.
+power-views: $(POWER_FLOW)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	$(call write_views,$(POWER_FLOW))
+
+power-views-check:
+	$(MAKE) --no-print-directory views-check FLOW_BUILD=$(POWER_FLOW) \
+		SIGNOFF_REPORT=build/signoff/kermesite_pc_power/report.json
+
+# The project's own checks on release 1.2's database, with the bounds that keep release 1.1's margins.
+power-checks:
+	CHECK_DIR=build/checks_power CHECK_BOUNDS=tests/checks/bounds/release_1.2.tcl $(MAKE) --no-print-directory \
+		checks FLOW_BUILD=$(POWER_FLOW) CHECKS_DIR=build/checks_power CHECK_TARGETS="check-clock-tree \
+		check-threshold-share check-lane-table check-scan-shift check-shift-capture"
+
 # IR BUMPS
 signoff/bumps.toml: $(FLOW_BUILD)/6_power.odb flow/bumps.tcl
 	BUMPS_FILE=$@ $(OPENROAD) flow/bumps.tcl > $(LOGS)/bumps.log 2>&1 || (tail -20 $(LOGS)/bumps.log; false)
@@ -351,18 +443,35 @@ CHECKS_MK := $(wildcard tests/checks/checks.mk)
 ifneq ($(CHECKS_MK),)
 include $(CHECKS_MK)
 endif
+include eco/power_report.mk
 
-# Release 1.0 and release 1.1 are judged side by side, each in its own folder and log, and the project's own checks
-# then run on each database in turn, since they share the checks' parasitics folder.
+# make signoff builds releases 1.0, 1.1 and 1.2 in turn, judges release 1.2 and runs the project's own checks on its
+# database. make signoff-releases judges releases 1.0 and 1.1 on the databases that are already built, side by side,
+# and then runs their own checks; it builds nothing, so that it can start once release 1.1's GDS is written while
+# make signoff goes on with release 1.2. Thread counts are pinned so that both together stay within 15.
 SIGNOFF_THREADS ?= 7
+RELEASE_SIGNOFF_THREADS ?= 3
 SIGNOFF_FLAGS ?= -j $(SIGNOFF_THREADS)
-MONITOR_SIGNOFF_FLAGS ?= -j $(SIGNOFF_THREADS)
+RELEASE_SIGNOFF_FLAGS ?= -j $(RELEASE_SIGNOFF_THREADS)
 
-signoff: $(FLOW_BUILD)/6_final.gds signoff/bumps.toml $(MONITOR_FLOW)/6_final.gds
+.PHONY: signoff-releases
+
+signoff: $(POWER_FLOW)/6_final.gds signoff/bumps.toml
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/kermesite_pc.toml $(SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1 & release=$$!; \
-	signoff run signoff/kermesite_pc_monitor.toml $(MONITOR_SIGNOFF_FLAGS) > build/signoff/release_1.1.log 2>&1 & \
+	signoff run signoff/kermesite_pc_power.toml $(SIGNOFF_FLAGS) > build/signoff/release_1.2.log 2>&1 || status=1; \
+	tail -1 build/signoff/release_1.2.log; \
+	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) power-checks || status=1; \
+	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
+	exit $$status
+
+signoff-releases:
+	@for file in $(FLOW_BUILD)/6_final.gds $(MONITOR_FLOW)/6_final.gds signoff/bumps.toml; do \
+		test -f $$file || { echo "signoff-releases: $$file is missing, run make monitor-gds first"; exit 1; }; done
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/kermesite_pc.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1 & release=$$!; \
+	signoff run signoff/kermesite_pc_monitor.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.1.log 2>&1 & \
 	monitor=$$!; \
 	wait $$release || status=1; wait $$monitor || status=1; \
 	tail -1 build/signoff/release_1.0.log build/signoff/release_1.1.log; \

@@ -22,8 +22,15 @@ configuration stay as they are, so ``make gds`` still rebuilds its database, and
      - Finds the changed registers, clock gates and their fan-in cones between the two synthesized netlists
    * - ``patch.tcl``
      - The ECO stage on release 1.0's routed database: cones, new flops, scan, placement and routing
+   * - ``extract.tcl``
+     - Extraction of the patched database in a session of its own, into ``2_route.spef``
+   * - ``repair.tcl``
+     - Setup and hold repair on the extracted parasitics with flavour swaps and new buffers only, and routing of the
+       changed nets
    * - ``finish.tcl``
      - Fill, final database, DEF, netlist and SPEF of release 1.1
+   * - ``image_dump.tcl``
+     - Outline dump of the final layout with the ECO's cells marked, for the ECO picture
 
 Flow
 ----
@@ -50,3 +57,56 @@ Flow
 
 The sign-off configuration is ``signoff/kermesite_pc_monitor.toml``. It holds the same locked limits and bumps as
 release 1.0's, and its frozen table takes release 1.0's final database as the start.
+
+Release 1.2: power recovery
+===========================
+
+Release 1.2 lowers the workload power of release 1.1 without a change of function. It is a stage on release 1.1's
+final database and has no RTL change, so ``files.synth`` stays release 1.1's patched synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``power_report.py``, ``slack_cells.tcl``, ``power_report.mk``
+     - The power report of a sign-off run (``make power-report``): power by group, unit and clock network kind, the
+       clock gates' open share, the flops on ungated leaves and the cells with slack at every corner and mode
+   * - ``gate_enables.py``
+     - Finds, for each flop with an enable on an ungated leaf, the nets whose values make its next state equal its
+       present state, proves each condition over every value of the flop's cone, and groups the flops of a leaf that
+       share one condition into a clock-gate plan
+   * - ``power.tcl``
+     - The stage on release 1.1's routed database: the planned clock gates and their enable cells, repair buffers
+       with slack stepped down, placement of new cells with every start cell locked, and routing of the changed nets
+   * - ``shift_hold.tcl``
+     - Slew repair and shift-mode hold repair after release 1.1's repair script
+   * - ``swap.tcl``
+     - RVT twins for flops, logic cells and data buffers with slack, on the routed database
+   * - ``frozen_except.py``
+     - Writes the ``[frozen]`` table of ``signoff/kermesite_pc_power.toml`` from the plan and the removed cells
+
+``make power`` runs the steps below, each again only when its inputs change.
+
+1. ``gate_enables.py`` reads release 1.1's final netlist. Synthesis gates registers with a plain enable only, so
+   registers with a synchronous reset or set kept their hold multiplexer on a free-running leaf. For each such flop
+   the script builds the truth tables of its next-state cone (up to 18 inputs) and keeps every condition of one or
+   two nets, none of them depending on the flop's own state, under which the next state equals the present one.
+   The flops of one leaf that share a condition, three or more, get one gate.
+2. ``power.tcl`` places each gate as a leaf driver on the region net that fed the flops' leaf, so the flops keep the
+   number of stages from the root, and sizes it by pin load with the clock tree's own steps. The enable is the
+   complement of the condition, taken from the copy of each net nearest the gate that has 40 ps of setup slack. A
+   leaf driver left without loads is removed. Repair buffers with 100 ps of setup slack step down to BUFx2 where
+   50 ps remain. New cells are legalized with every start cell locked, and the nets whose pins changed are routed
+   again.
+3. Release 1.1's ``extract.tcl`` and ``repair.tcl`` follow, the latter with 6 ps of hold margin.
+4. ``shift_hold.tcl`` repairs slew on the enable cells' inputs and hold in shift mode, where the stream and lane
+   inputs count from the mean ``scan_clk`` arrival.
+5. ``swap.tcl`` gives flops, logic cells and data buffers with 100 ps of setup slack their RVT twin, where 50 ps of
+   setup and 20 ps of hold slack remain. Footprint and pins are the same, so no net is routed again.
+6. Release 1.1's ``finish.tcl`` fills the rows and writes the final files under ``build/power/flow``.
+
+Because a gate's enable is the complement of a proved hold condition, each gated register has the same next state
+as before in every state, and the sign-off command's equivalence check proves the final netlist against release 1.1's
+synthesis netlist with the gates taken as enables.

@@ -33,11 +33,15 @@ foreach inst [$block getInsts] {
 
 # SETUP AND HOLD
 # Setup aims 10 ps above the limit. Hold keeps 2 ps in hand, below release 1.0's own worst hold slack, so that only
-# the patch's paths take delay cells.
+# the patch's paths take delay cells; ECO_HOLD_MARGIN raises it for a stage that must keep a hold goal.
+set hold_margin 2
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -skip_last_gasp -sequence "vt_swap,buffer,clone,split"
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 2 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -sequence "vt_swap,buffer,clone,split"
 report_stage repair

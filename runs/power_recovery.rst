@@ -1,0 +1,200 @@
+Run power_recovery: release 1.2
+===============================
+
+Release 1.2 lowers the workload power of release 1.1 with no change of function. It is a stage on release 1.1's
+final routed database (eco/power.tcl, eco/README.rst), with its own sign-off configuration
+``signoff/kermesite_pc_power.toml``. This note gives the power report that the fixes answer, the fixes, what was
+tried and left out, and the trial runs.
+
+Where the power goes in release 1.1
+-----------------------------------
+
+The report was written by ``make power-report`` (eco/power_report.py, eco/slack_cells.tcl) from the sign-off run of
+release 1.1 in run ``eco_monitor`` (``build/signoff/kermesite_pc_monitor``): the command's own instance power
+(``power/instances.tsv``) at TT with the workload activity of its gate-level simulation (``activity/activity.tcl``),
+and SRAM power at the specification's estimate (55.50 mW). Slack per instance comes from one openroad session per
+corner and mode on release 1.1's final database.
+
+.. list-table:: Power by group (line G)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - clock network
+     - 820
+     - 2.653
+     - 3.142
+     - 0.027
+     - 5.823
+   * - registers
+     - 9,890
+     - 7.174
+     - 0.561
+     - 0.029
+     - 7.764
+   * - combinational (fill and taps included)
+     - 1,151,155
+     - 2.922
+     - 3.217
+     - 0.075
+     - 6.214
+   * - macro pins
+     - 23
+     - 0.000
+     - 0.116
+     - 0.000
+     - 0.116
+   * - macro estimate
+     -
+     -
+     -
+     -
+     - 55.500
+   * - workload power
+     -
+     -
+     -
+     -
+     - 75.416
+
+The groups equal the command's ``clock_power_mw``, ``sequential_power_mw``, ``combinational_power_mw`` and
+``macro_power_mw`` to 0.000003 mW; four scan-clock-only cells are clock network here and combinational there.
+
+.. list-table:: Power by top-level unit, largest first (line U)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Total (mW)
+   * - u_fft_pipeline
+     - 3,467
+     - 8.441
+   * - clock tree (top level)
+     - 0
+     - 4.559
+   * - repair buffers (top level)
+     - 0
+     - 1.590
+   * - u_interference_detector
+     - 2,037
+     - 1.283
+   * - u_replica_multiply
+     - 594
+     - 1.196
+   * - u_segment_buffer
+     - 729
+     - 0.915
+   * - u_pass_scheduler
+     - 1,202
+     - 0.770
+   * - the other 12 units
+     - 1,861
+     - 0.931
+
+.. list-table:: Clock network by kind (line C)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Total (mW)
+   * - H-tree and region buffers (clk_core)
+     - 84
+     - 2.036
+   * - leaf drivers (clk_core)
+     - 218
+     - 2.124
+   * - balance (pad) buffers (clk_core)
+     - 99
+     - 0.329
+   * - clock gates (clk_core)
+     - 366
+     - 1.203
+   * - lane trees and lane gates (rx_clk0, rx_clk1)
+     - 46
+     - 0.121
+   * - other clock cells
+     - 7
+     - 0.010
+
+Clock gates (line K). Of the 366 clk_core gates, two (``_129441_`` and its copy, 33 flops) are open in 93.8% of
+cycles while their flops change in 1.5% of the open cycles; the FFT delay-line gates are open in 57.0% of cycles,
+which is the FFT's input duty, and their flops change in 19 to 35% of the open cycles. The full table lists every
+gate with its flops and their power.
+
+.. list-table:: Flops on ungated leaves (line F), largest registers
+   :header-rows: 1
+
+   * - Register
+     - Yosys type
+     - Flops
+     - Q changes per cycle
+     - Power (mW)
+   * - u_segment_buffer.write_data
+     - $_SDFFE_PN0P_
+     - 256
+     - 0.74%
+     - 0.300
+   * - u_interference_detector.pulse_count
+     - $_SDFFE_PP0P_
+     - 192
+     - 0.00%
+     - 0.242
+   * - u_segment_buffer.assembly
+     - $_SDFFE_PN0P_
+     - 192
+     - 0.74%
+     - 0.225
+   * - u_interference_detector.blank_mask
+     - $_SDFFE_PP0P_
+     - 128
+     - 0.00%
+     - 0.161
+   * - u_segment_buffer.word
+     - $_SDFFE_PN0P_
+     - 128
+     - 2.04%
+     - 0.155
+   * - u_pass_scheduler.event_store
+     - $_SDFFCE_PN0P_
+     - 96
+     - 0.02%
+     - 0.119
+
+In all, 3,086 flops sit on ungated leaves and take 3.908 mW; 1,762 of them have an enable in their Yosys type (2.160
+mW). Synthesis gates only registers with a plain enable, so those with a synchronous reset or set keep a hold
+multiplexer on a free-running clock. A flop behind a gate that is open in under 5% of cycles takes 0.045 uW on
+average, against 1.23 uW for these.
+
+.. list-table:: Cells above the smallest drive or faster than LVT, slack above 100 ps at every corner and mode (line S)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+   * - combinational
+     - 11,990
+     - 2.104
+   * - clock network
+     - 254
+     - 1.997
+   * - registers
+     - 7
+     - 0.009
+
+The largest combinational rows are XNOR2x2 (6,134 cells, 1.032 mW), XOR2x2 (1,454, 0.201 mW) and repair buffers
+BUFx5, BUFx6f, BUFx3 and BUFx10 (1,834 cells, 0.596 mW).
+
+The lines of the tool behind the tables:
+
+.. code-block:: text
+
+   instance        cell                 internal_w      switching_w     leakage_w       total_w
+   _067408_        INVx1_ASAP7_75t_R    1.6551e-08      3.0640e-08      2.5536e-11      4.7217e-08
+   set "::so::activity(u_segment_buffer.write_data\[5\]\$_SDFFE_PN0P_.CLK)" {2e+09 0.499998}
+   set "::so::activity(u_control_input.bin_index\[0\]\$_SDFFE_PN0P_.QN)" {8.12171e+07 0.959391}
+   SDFHx1_ASAP7_75t_L \u_segment_buffer.write_data[5]$_SDFFE_PN0P_  (.CLK(core_leaf_18_clock), ...
+   BUFx4f_ASAP7_75t_SL core_leaf_18 (.A(core_region_1_clock), .Y(core_leaf_18_clock));
