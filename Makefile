@@ -446,9 +446,9 @@ endif
 include eco/power_report.mk
 
 # make signoff builds releases 1.0, 1.1 and 1.2 in turn, judges release 1.2 and runs the project's own checks on its
-# database. make signoff-releases judges releases 1.0 and 1.1 on the databases that are already built, side by side,
-# and then runs their own checks; it builds nothing, so that it can start once release 1.1's GDS is written while
-# make signoff goes on with release 1.2. Thread counts are pinned so that both together stay within 15.
+# database. make signoff-releases judges releases 1.0 and 1.1 side by side and then runs their own checks. Started
+# once make signoff has begun the 1.2 stage (build/power/plan/gates.json written), it finds both databases built and
+# adds only their GDS, so the two runs share no target. Thread counts are pinned so that both together stay within 15.
 SIGNOFF_THREADS ?= 7
 RELEASE_SIGNOFF_THREADS ?= 3
 SIGNOFF_FLAGS ?= -j $(SIGNOFF_THREADS)
@@ -465,9 +465,7 @@ signoff: $(POWER_FLOW)/6_final.gds signoff/bumps.toml
 	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
 	exit $$status
 
-signoff-releases:
-	@for file in $(FLOW_BUILD)/6_final.gds $(MONITOR_FLOW)/6_final.gds signoff/bumps.toml; do \
-		test -f $$file || { echo "signoff-releases: $$file is missing, run make monitor-gds first"; exit 1; }; done
+signoff-releases: signoff/bumps.toml $(FLOW_BUILD)/6_final.gds $(MONITOR_FLOW)/6_final.gds
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/kermesite_pc.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1 & release=$$!; \

@@ -197,3 +197,61 @@ Second reading
      - Each marker takes the next queued descriptor; a sweep that would start more than 512 samples before the end of the
        previous one, or before the previous one has started, ends at once with a terminator.
      - bench run ``overlap``
+
+Release 1.2
+-----------
+
+The plan for the power recovery of release 1.2 was read in the same way before the work started. Its cases P1 to P5
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Release 1.0's database is written at about 70 minutes, the 1.1 ECO and the 1.2 stage take about 30 and 45
+       more, and each sign-off run about 40 at 7 threads; run one after another, the three sign-off runs and the
+       builds do not fit a session on 15 cores.
+     - serious
+     - ``make signoff`` rebuilds the three releases and judges release 1.2; ``make signoff-releases`` judges
+       releases 1.0 and 1.1 on the same databases, side by side with the 1.2 stage, with thread counts pinned to 15
+       in all. The schedule is in the README.
+     - the run of record's stage times and its three verdicts from one commit
+   * - P2
+     - Release 1.1's clone of record lay outside the folder of the locked limits, so ``lock`` was not applicable; a
+       thinned workload case with a matching model change would have lowered power and still passed.
+     - serious
+     - The clone of record sits where the lock is found, and ``lock`` must pass in every configuration's run. The
+       bench, its cases and the release 1.1 patch are locked.
+     - the lock item of each verdict of the run of record and of CI
+   * - P3
+     - A narrowed clock-gate enable in the RTL changes a register's next state in unreachable states, so register
+       equivalence with release 1.1 fails, or against a new netlist leaves the port function unproven.
+     - serious
+     - No RTL change: the new gates are added to release 1.1's netlist, each with an enable that is the complement of
+       a hold condition proved over its flops' cones, so every register keeps its next state in every state and
+       ``files.synth`` stays release 1.1's netlist.
+     - the sign-off ``equiv`` and ``rtl`` checks of release 1.2, and tests/eco (a flop whose mux does not hold gets
+       no gate)
+   * - P4
+     - The own clock-tree check read rising edges only, and the falling-edge figure of the hand-off view was taken as
+       carrying the 5% derate. On the check's basis the falling edge reads 367.4 ps at SS on release 1.0 and 368.5 ps
+       on release 1.1, and the SS view's 363.5 ps carries no derate either.
+     - minor
+     - The check prints the falling edge on the same basis (derates off, source latency out) for every corner. Every
+       clk_core sink captures on the rising edge, so the insertion and skew bounds stay on the rising edge; view
+       figures are quoted as written by the view.
+     - the own clock-tree check on the three databases (``make checks``, ``monitor-checks``, ``power-checks``)
+   * - P5
+     - Goals at the limits would let the recovery spend the thin margins (setup +10.0 ps, hold +4.0 ps, insertion
+       349.9 ps and clock-pin slew 59.9 ps would pass).
+     - serious
+     - Goals and own bounds at release 1.1's figures less a small tolerance: setup at least +12 ps, hold at least
+       +4 ps, clock-pin slew at most 55 ps at TT in the configuration, insertion at most 340 ps and skew at most 60 ps
+       at SS and lane margin at least 35 ps in the own checks' bounds for the release 1.2 database.
+     - the goals of ``signoff/kermesite_pc_power.toml`` and tests/checks/bounds/release_1.2.tcl
