@@ -365,7 +365,7 @@ $(POWER)/plan/gates.json: $(POWER_STAMPS)/plan.sum
 	@tail -1 $(POWER)/plan/plan.log
 
 $(POWER_STAMPS)/eco.sum: $(POWER)/plan/gates.json $(MONITOR_FLOW)/6_final.odb $(FLOW_SDC) $(FLOW_CONFIG) \
-		flow/corners.tcl eco/power.tcl FORCE
+		flow/corners.tcl eco/power.tcl eco/route_near.tcl FORCE
 	$(content_stamp)
 $(POWER_FLOW)/2_route.odb: $(POWER_STAMPS)/eco.sum
 	@mkdir -p $(POWER_FLOW)/logs
@@ -375,7 +375,7 @@ $(POWER_FLOW)/2_route.odb: $(POWER_STAMPS)/eco.sum
 	@grep "^eco: [0-9]" $(POWER_FLOW)/logs/1_power.log | tail -5
 
 $(POWER_STAMPS)/repair.sum: $(POWER_FLOW)/2_route.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
-		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl eco/shift_hold.tcl eco/swap.tcl constraints/shift.sdc FORCE
+		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl eco/shift_hold.tcl eco/swap.tcl eco/route_near.tcl constraints/shift.sdc FORCE
 	$(content_stamp)
 $(POWER_FLOW)/3_repair.odb: $(POWER_STAMPS)/repair.sum
 	$(POWER_ENV) $(OPENROAD) eco/extract.tcl > $(POWER_FLOW)/logs/2_extract.log 2>&1 || \
@@ -475,6 +475,21 @@ signoff-releases: signoff/bumps.toml $(FLOW_BUILD)/6_final.gds $(MONITOR_FLOW)/6
 	tail -1 build/signoff/release_1.0.log build/signoff/release_1.1.log; \
 	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) checks || status=1; $(MAKE) monitor-checks || status=1; \
 	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
+	exit $$status
+
+# RUN OF RECORD
+# Both sign-off targets from one commit: make signoff in the background, and make signoff-releases as soon as the 1.2
+# stage has begun, so that releases 1.0 and 1.1 are judged beside it. Release 1.2's figures are written to
+# runs/signoff.csv (--record); those of 1.0 and 1.1 are compared with their rows there.
+.PHONY: signoff-all
+signoff-all:
+	@mkdir -p build/signoff
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS="-j $(SIGNOFF_THREADS) --record" > build/signoff/make_signoff.log 2>&1 & main=$$!; \
+	while [ ! -f $(POWER)/plan/gates.json ] && kill -0 $$main 2>/dev/null; do sleep 30; done; \
+	$(MAKE) signoff-releases > build/signoff/make_signoff_releases.log 2>&1 || status=1; \
+	wait $$main || status=1; \
+	tail -4 build/signoff/make_signoff.log build/signoff/make_signoff_releases.log; \
 	exit $$status
 
 # CI

@@ -78,8 +78,8 @@ final database and has no RTL change, so ``files.synth`` stays release 1.1's pat
        present state, proves each condition over every value of the flop's cone, and groups the flops of a leaf that
        share one condition into a clock-gate plan
    * - ``power.tcl``
-     - The stage on release 1.1's routed database: the planned clock gates and their enable cells, repair buffers
-       with slack stepped down, placement of new cells with every start cell locked, and routing of the changed nets
+     - The stage on release 1.1's routed database: the planned clock gates and their enable cells, placement of new
+       cells with every start cell locked, and routing of the changed nets
    * - ``shift_hold.tcl``
      - Slew repair and shift-mode hold repair after release 1.1's repair script
    * - ``swap.tcl``
@@ -97,9 +97,8 @@ final database and has no RTL change, so ``files.synth`` stays release 1.1's pat
 2. ``power.tcl`` places each gate as a leaf driver on the region net that fed the flops' leaf, so the flops keep the
    number of stages from the root, and sizes it by pin load with the clock tree's own steps. The enable is the
    complement of the condition, taken from the copy of each net nearest the gate that has 40 ps of setup slack. A
-   leaf driver left without loads is removed. Repair buffers with 100 ps of setup slack step down to BUFx2 where
-   50 ps remain. New cells are legalized with every start cell locked, and the nets whose pins changed are routed
-   again.
+   leaf driver left without loads is removed. New cells are legalized with every start cell locked, and the nets
+   whose pins changed are routed again.
 3. Release 1.1's ``extract.tcl`` and ``repair.tcl`` follow, the latter with 6 ps of hold margin.
 4. ``shift_hold.tcl`` repairs slew on the enable cells' inputs and hold in shift mode, where the stream and lane
    inputs count from the mean ``scan_clk`` arrival.

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/corners.tcl
 source $platform_dir/liberty_suppressions.tcl
+source eco/route_near.tcl
 package require json
 load_corners $::env(ECO_START)
 load_timing
@@ -286,71 +287,6 @@ foreach group [dict get $plan groups] {
 }
 puts "eco: $index clock gates for $gated flops"
 
-# DATA BUFFERS
-# Repair buffers with slack to spare step down to BUFx2, which fits in their own outline. A step that leaves less than
-# 50 ps of setup slack or 20 ps of hold slack, or an output slew over 150 ps, is taken back. Their nets are routed
-# again, since the smaller cell's pins lie elsewhere.
-set buffer_setup 50.0
-set buffer_hold 20.0
-set buffer_slew 150.0
-set new_names [dict create]
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
-proc worst_slacks {inst} {
-  set setup 1e9
-  set hold 1e9
-  set slew 0.0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-    set hold [expr {min($hold, [get_property $pin slack_min])}]
-    if {[$iterm isOutputSignal]} {
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
-    }
-  }
-  return [list $setup $hold $slew]
-}
-set steps {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> strength flavour] || $strength <= 2} continue
-  if {[dict exists $new_names [$inst getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "SIGNAL"} continue
-  set smaller [find_master BUFx2_ASAP7_75t_$flavour]
-  if {[$smaller getWidth] > [[$inst getMaster] getWidth]} continue
-  lassign [worst_slacks $inst] setup hold slew
-  if {$setup < 2 * $buffer_setup || $hold < $buffer_hold} continue
-  lappend steps [list $inst $master $smaller]
-}
-set tried [llength $steps]
-foreach step $steps {
-  lassign $step inst master smaller
-  $inst swapMaster $smaller
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set kept {}
-  set reverted 0
-  foreach step $steps {
-    lassign $step inst master smaller
-    lassign [worst_slacks $inst] setup hold slew
-    if {$setup < $buffer_setup || $hold < $buffer_hold || $slew > $buffer_slew} {
-      $inst swapMaster [find_master $master]
-      incr reverted
-    } else {
-      lappend kept $step
-    }
-  }
-  set steps $kept
-  puts "eco: buffer step round $round, $reverted taken back"
-  if {!$reverted} break
-}
-set resized_buffers [lmap step $steps {lindex $step 0}]
-puts "eco: [llength $resized_buffers] of $tried data buffers with slack stepped down to BUFx2"
-
 # PLACEMENT
 # New cells start at their gate's flops; only they are legalized, every start cell locked.
 set held {}
@@ -360,7 +296,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# One free site on each side of every cell keeps the new cells off the pins of their locked neighbours; an abutting
+# gate left a flop's SE pin without an access point (DRT-1231) in a trial.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach entry $held {
   lassign $entry inst status
   $inst setPlacementStatus $status
@@ -385,7 +325,7 @@ puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed, $
 
 # ROUTING
 # Every net with a new, moved or lost pin loses its wires and is routed again.
-foreach inst [concat $new_cells $resized_buffers] {
+foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -407,7 +347,8 @@ puts -nonewline $channel [join [lmap name $rerouted {string cat $name \n}] ""]
 close $channel
 puts "eco: [llength $rerouted] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+route_again_near $new_cells $report_dir/eco_drc.rpt
 check_placement -verbose
 global_connect
 write_db $build_dir/2_route.odb

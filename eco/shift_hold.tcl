@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/corners.tcl
 source flow/report_stage.tcl
 source $platform_dir/liberty_suppressions.tcl
+source eco/route_near.tcl
 load_corners $build_dir/3_repair.odb
 load_timing
 set_routing_layers -clock M6-M7
@@ -45,7 +46,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach entry $held {
   lassign $entry inst status
   $inst setPlacementStatus $status
@@ -73,7 +76,7 @@ set channel [open $report_dir/eco_shift_added.txt w]
 puts -nonewline $channel [join [lmap inst $new_cells {string cat [$inst getName] \n}] ""]
 close $channel
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_shift_drc.rpt -verbose 1
+route_again_near $new_cells $report_dir/eco_shift_drc.rpt
 check_placement -verbose
 global_connect
 write_db $build_dir/3_repair.odb

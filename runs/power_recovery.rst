@@ -198,3 +198,37 @@ The lines of the tool behind the tables:
    set "::so::activity(u_control_input.bin_index\[0\]\$_SDFFE_PN0P_.QN)" {8.12171e+07 0.959391}
    SDFHx1_ASAP7_75t_L \u_segment_buffer.write_data[5]$_SDFFE_PN0P_  (.CLK(core_leaf_18_clock), ...
    BUFx4f_ASAP7_75t_SL core_leaf_18 (.A(core_region_1_clock), .Y(core_leaf_18_clock));
+
+Fixes
+-----
+
+- Clock gates for flops that hold on ungated leaves (line F). ``eco/gate_enables.py`` proves, from release 1.1's
+  final netlist, a condition of one or two nets under which each such flop's next state equals its present state, and
+  groups the flops of a leaf that share one: 170 gates for 1,478 flops. ``eco/power.tcl`` hangs each gate on the
+  region net that fed the leaf, with the complement of the condition as its enable. The leaf drivers left without
+  loads are removed (line C, leaf drivers).
+- RVT twins for flops, logic cells and data buffers with slack (line S and the flop clock-pin power of line G).
+  ``eco/swap.tcl`` runs on the routed database after every repair, since the twins share footprint and pins.
+- Shift-mode hold and slew repair (``eco/shift_hold.tcl``), which the first trial showed to be needed.
+
+Tried and left out
+------------------
+
+- ``repair_timing -recover_power 100`` on release 1.1's database. In a session without an incremental global route
+  it stopped with a signal 11 in ``grt::GlobalRouter::addDirtyNet``; with one, it had resized 4,082 cells after
+  5,100 iterations and about 11 minutes while the worst slack fell from +12.4 to +6.3 ps, below the setup goal.
+  Stopped.
+- Logic cells stepped down in place. XNOR2x1 and XOR2x1 are wider than their x2 twins (0.648 against 0.594 um), so
+  they do not fit at the same origin, and the fractional drives are kept out of placement for their crowded pins. With
+  a width check only 10 cells were left, 9 of them stepped down. Left out. The first attempt without the check
+  overlapped 2,049 cells (DPL-0033).
+- Repair buffers stepped down to BUFx2: 885 of 1,971 kept their margins, but 2,245 nets had to be routed again, and
+  the router stopped after 18 minutes with ``[ERROR DRT-1231] Pin u_fft_pipeline.u_delay6.line_im\[5\]\[8\]$_DFF_P_/SI
+  does not have access point`` on a net that the stage had not touched. Left out.
+- Balancing the new gates and their region and leaf drivers to the old arrivals by steps of size. Region loads
+  changed as gates were added and removed, and after eight passes arrivals still lay 35 ps either side of their
+  targets. Left out; the trial without it kept insertion and skew inside the bounds.
+- Threshold swaps before routing. The router then started with 18,144 markers against 2,048, as if every swapped
+  cell's nets had to be checked again, and the trial was stopped; the swaps moved to the routed database.
+- Gates for flops without an enable type: 119 gates for 1,331 flops against 117 for 1,319 with enable types only.
+  Left out.
