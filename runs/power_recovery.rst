@@ -232,3 +232,86 @@ Tried and left out
   cell's nets had to be checked again, and the trial was stopped; the swaps moved to the routed database.
 - Gates for flops without an enable type: 119 gates for 1,331 flops against 117 for 1,319 with enable types only.
   Left out.
+
+Trials
+------
+
+Every trial ran the stage on release 1.1's final database of run ``eco_monitor`` (8 threads), and the first was judged
+by the whole sign-off run of ``signoff/kermesite_pc_power.toml`` in the main checkout (lock found, 41 minutes at
+``-j 7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Trial
+     - Stage
+     - Result
+   * - 1
+     - 84 gates for 1,178 flops (groups of six or more), release 1.1's repair with 2 ps of hold margin
+     - Sign-off FAIL, 26 passed. Passed: lock, equiv (6 of 6), rtl, frozen, gatesim (24 of 24), crossings, power,
+       ir, drc, lvs, routing. Failed: ``power_mw: 73.958 (at most 73.4)``; ``hold/shift/SS: -0.004377 ns ...
+       s_axis_tdata[4] to u_control_input.buffer_data[1][4]$_DFF_P_/D``; ``slew/func/SS: 13 pins over; worst
+       power_gate_71_enable_nand/B 0.5227 ns (at most 0.32)``; record (no row yet). Setup +12.0 ps. Own clock-tree
+       check with the release 1.2 bounds: insertion 339.3 ps and skew 57.8 ps at SS, pass.
+   * - 2
+     - 117 gates for 1,319 flops (four or more)
+     - Repair stopped: ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place10994/Y' and net
+       'net10994' ...: found route to 1 pins, expected 13``. The net had gained an enable input in the stage.
+   * - 3
+     - 117 and 170 gates with threshold swaps before routing
+     - The router started with 18,144 markers (2,048 without swaps) and the trials were stopped.
+   * - 4
+     - 170 gates for 1,478 flops (three or more), repair buffers stepped down
+     - Router stopped after 18 minutes: ``[ERROR DRT-1231] Pin u_fft_pipeline.u_delay6.line_im\[5\]\[8\]$_DFF_P_/SI
+       does not have access point``.
+   * - 5
+     - 170 gates
+     - Router stopped: ``[ERROR DRT-1231] Pin u_interference_detector.pulse_count\[65\]$_SDFFE_PP0P_/SE does not
+       have access point``.
+   * - 6
+     - 170 gates, a free site beside new cells, a second route of the nets near new cells after DRT-1231
+     - The second route of 3,664 nets ended with no marker (37 minutes for the stage). Release 1.1's repair then
+       found 46 endpoints short, worst ``-28.311`` ps at ``u_pass_scheduler.event_store\[0\]\[2\]$_SDFFCE_PN0P_/D``,
+       and stopped on RSZ-0074 at net10994 as in trial 2.
+
+Power of trial 1 by group, against release 1.1 (eco/power_report.py on its sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (mW)
+     - Trial 1 (mW)
+   * - clock network
+     - 5.823
+     - 5.615
+   * - registers
+     - 7.764
+     - 6.510
+   * - combinational
+     - 6.214
+     - 6.218
+   * - macro pins
+     - 0.116
+     - 0.116
+   * - workload power
+     - 75.416
+     - 73.958
+
+The gates took 1.254 mW off the registers' clock pins and 0.208 mW off the clock network, where the removed leaf
+drivers and the lighter leaves outweigh the new gates. What the RVT swaps give on top was estimated on release 1.1's
+database with its workload activity: every SDFHx1 flop as RVT takes 0.40 mW off, and every other LVT or SLVT cell off
+the clock network 0.24 mW more.
+
+What is open
+------------
+
+- The gates of small groups drive light loads from the region net and reach their flops up to about 30 ps before the
+  leaf that fed them, so paths into those flops lose setup (trial 6) and, in shift mode, hold against the stream
+  inputs (trial 1). The gates need the arrival of the leaf that they replace, by size or by a delay ahead of their
+  clock pin, before the plan's small groups can stay.
+- Release 1.1's repair script rebuffers with the global route guides of the database, and a net that the stage routed
+  again keeps the guides of its old pins (RSZ-0074). Either the stage must leave no setup to repair on such nets, or
+  it must write fresh guides for them.
+- The power goal (73.4 mW) is not yet met by a routed, repaired trial.

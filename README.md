@@ -6,7 +6,7 @@ transmitted hop by overlap-save fast convolution (one shared 1,024-point FFT for
 interference in the frequency domain, and streams the compressed range samples out on a 32-bit AXI4-Stream. It is hardened
 flat in ASAP7 at 1.0 GHz as the block `kermesite_pc`, with 23 SRAM macros. Release 1.1 adds a monitor bit to the
 threshold setting, with which a channel flags interference without removing it; it is made as an ECO on release 1.0's
-database.
+database. Release 1.2, a power recovery on release 1.1's database, is in progress and not signed off.
 
 ![Final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_final.png)
 
@@ -151,6 +151,44 @@ Open and weak points of release 1.1 (runs/eco_monitor.rst):
 - The first goal for nets routed again (450) left out the router's neighbour reroutes and was missed in a trial
   (498); the goal was set to 540 with that reason before the run of record.
 
+## Release 1.2
+
+Release 1.2 is to lower the workload power of release 1.1 without a change of function or of the margins: at most
+73.4 mW on the locked workload run (release 1.1: 75.42 mW, of which 55.5 mW is the specification's SRAM estimate), with
+setup at least +12 ps, hold at least +4 ps, clock-pin slew at most 55 ps at TT, and clk_core insertion at most 340 ps,
+skew at most 60 ps at SS and lane margin at least 35 ps in the own checks. It is a stage on release 1.1's final
+database, with no RTL change (eco/README.rst, Release 1.2), and has its own configuration
+signoff/kermesite_pc_power.toml with the same locked limits and those goals.
+
+The power report of release 1.1 (runs/power_recovery.rst) shows 3.9 mW in 3,086 flops on ungated leaves, 1,762 of
+them with an enable that synthesis did not turn into a clock gate because of their synchronous reset. The stage adds
+clock gates for them at the netlist level, each with an enable that eco/gate_enables.py proves to be the complement of
+the flops' hold condition, and gives cells with slack their RVT twin.
+
+**Release 1.2 is not signed off.** No routed and repaired trial has yet met every goal, and the run of record has not
+been made. The first trial (84 gates for 1,178 flops) passed lock, equiv, rtl, frozen, gatesim and the layout checks,
+and lowered power to 73.96 mW, but missed the power goal and hold in shift mode (-4.4 ps at the stream inputs), and
+left the enable cells' inputs over the slew limit. The repairs for those two are in the stage now; the trials with
+more gates stopped in the router and in release 1.1's repair script. The trials and what is open are in
+runs/power_recovery.rst.
+
+The run of record is to be `make signoff-all` in one clean clone at one commit, placed beside the folder of the locked
+limits so that `lock` is compared. From the trial times, on 15 cores:
+
+| Step | Threads | Time | Start (min) |
+|---|---|---|---|
+| release 1.0 flow to its final database (`make signoff`) | 8 | 68 min | 0 |
+| release 1.1 ECO: copy, synthesis, cone patch, stages, GDS | 8 | 34 min | 68 |
+| release 1.2 plan | 1 | 4 min | 102 |
+| release 1.2 stage: gates and routing, extraction, repair, shift hold, swaps, finish | 8 | about 75 min | 106 |
+| releases 1.0 and 1.1 sign-off runs side by side (`make signoff-releases`) | 3 + 3 | about 60 min | 102 |
+| own checks of releases 1.0 and 1.1 | 2 | 25 min | about 165 |
+| release 1.2 sign-off run | 7 | 41 min | about 181 |
+| own checks of release 1.2 | 2 | 12 min | about 222 |
+
+At most 14 threads run at once (the 1.2 stage beside the two release sign-off runs). The release run and the views of
+release 1.2 follow on the same database.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -160,8 +198,8 @@ Open and weak points of release 1.1 (runs/eco_monitor.rst):
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC per mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, fill, GDS and view scripts |
-| `eco/` | release 1.1's ECO: the patch, its design description, the cone finder and the ECO stages |
-| `signoff/` | sign-off configurations of release 1.0 and 1.1, locked limits, pending list |
+| `eco/` | release 1.1's ECO (the patch, its design description, the cone finder and the ECO stages) and release 1.2's power recovery (power report, clock-gate plan finder and stages) |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits, pending list |
 | `tests/` | unit benches, four-state check, floorplan check, the project's own sign-off scripts (`tests/checks`) |
 | `doc/` | plan (specification), interface, integration notes, design review, lane table |
 | `runs/` | run table and run records |
@@ -184,6 +222,12 @@ its synthesis (`monitor-synth`), the cone patch (`monitor-patch`), and the ECO s
 monitor-views-check` write and check release 1.1's hand-off views in `build/monitor/flow/views`, and `make
 monitor-checks` runs the project's own checks on its database.
 
+Release 1.2 is built by `make power-gds` into `build/power` from release 1.1's final database: the clock-gate plan
+(`make power-plan`), the power stage, release 1.1's extraction and repair, the slew and shift-mode hold repair, the
+threshold swaps and the finish (eco/README.rst). `make power-views`, `make power-views-check`, `make power-checks` and
+`make power-image` do for release 1.2 what their release 1.1 twins do. `make power-report` writes the power report of a
+sign-off run (`POWER_SIGNOFF`, default release 1.1's).
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD,
@@ -198,7 +242,7 @@ equivalence proof of the mutated total_low load, the four-state reset check and 
 function checks (lock, design, bench, coverage, mutants), the flow through placement with `signoff run --early` on the
 placed database, and the floorplan and scan check with its failing case. For release 1.1 it applies the patch and runs
 the patched model tests, control, scheduler and spectral unit benches, and the sign-off command's lock, design and
-bench checks of the ECO configuration.
+bench checks of the ECO configuration. For release 1.2 it runs the test of the clock-gate plan finder (tests/eco).
 
 The steps run side by side within `CI_THREADS` threads (default 8). The flow through placement takes half of them and
 the function checks share the other half, with two threads for each sign-off run and unit bench and one for each other
@@ -207,12 +251,15 @@ the same build folder run in turn, because the flow and both floorplan checks sh
 runs share build/xcheck. A step whose prerequisite failed is not run and counts as failed. Each step writes its log in
 build/ci and prints PASS or FAIL with its time when it ends, and the run ends with the counts and the wall time.
 
-`make ci` from an empty build folder with `CI_THREADS=8`, beside other jobs (load average 3.0 at the start and 11.1 at
-the end), gave 24 passed, 0 failed in 952 s. The function checks were done after about 540 s. The flow took 884 s and
-the early sign-off run 68 s after it, so the flow sets the time. Its global placement runs on one thread for most of
-its length, so more threads for the flow would not shorten it. The serial script took 2,030 s in a clean clone of
-commit 22f219d (`CI_THREADS=6`, beside other runs).
+`make ci` in a clean clone of commit 2ccf36f, from an empty build folder with `CI_THREADS=6`, beside a release 1.2
+trial stage on 8 threads (load average 7.9), gave 25 passed, 0 failed in 1,097 s, with `lock` passed in each sign-off
+run. The flow sets the time: its global placement runs on one thread for most of its length, so more threads for the
+flow would not shorten it. An earlier clean clone with `CI_THREADS=8` took 952 s, and the serial script 2,030 s
+(commit 22f219d).
 
-`make signoff` rebuilds release 1.0 and release 1.1 to GDS, runs both sign-off configurations side by side
-(`SIGNOFF_FLAGS` and `MONITOR_SIGNOFF_FLAGS`, default `-j 7` each) and then the project's own checks on both databases.
-It takes hours and is not part of CI. `make checks-cases` shows each own script failing on its bad input.
+`make signoff` rebuilds releases 1.0, 1.1 and 1.2, runs the sign-off command on release 1.2's configuration
+(`SIGNOFF_FLAGS`, default `-j 7`) and the project's own checks on its database (`make power-checks`). `make
+signoff-releases` runs the configurations of releases 1.0 and 1.1 side by side (`RELEASE_SIGNOFF_FLAGS`, default
+`-j 3` each) and their own checks. `make signoff-all` runs both from one commit, the second as soon as the 1.2 stage
+has begun, and records release 1.2's figures (schedule in the section Release 1.2). These take hours and are not part
+of CI. `make checks-cases` shows each own script failing on its bad input.
