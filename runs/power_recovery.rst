@@ -275,6 +275,17 @@ by the whole sign-off run of ``signoff/kermesite_pc_power.toml`` in the main che
        found 46 endpoints short, worst ``-28.311`` ps at ``u_pass_scheduler.event_store\[0\]\[2\]$_SDFFCE_PN0P_/D``,
        and stopped on RSZ-0074 at net10994 as in trial 2.
 
+   * - 7
+     - Trial 1's database with the slew and shift-mode hold repair and the threshold swaps
+     - Slew repair inserted 5 buffers on 1 net and resized 1 cell; shift-mode hold took 3 delay cells (worst 1.8 ps
+       before, 8.7 ps after, on the flow's estimate). The swaps gave 12,640 of 13,360 cells their RVT twin, but the
+       final report read ``slow setup_wns -76.0 setup_tns -2376.9 setup_failing 69``, worst at
+       ``u_result_output.skid_beat[2]$_SDFFE_PN0P_/D`` through ``hold19930/Y (HB4xp67_ASAP7_75t_R)``, and the lane
+       capture spread rose to 45.2 ps (limit 60, margin bound 35). A swapped cell's nets lose their SPEF
+       annotation, so the swap session timed them without wires; swap.tcl now reads the SPEF again before each
+       check and keeps the 25 cells on the lane inputs. Rerun on trial 1's repaired database, it swapped 12,646
+       cells, and the session's own worst slack was then +7.4 ps, below the +10 ps that repair aims at.
+
 Power of trial 1 by group, against release 1.1 (eco/power_report.py on its sign-off run):
 
 .. list-table::
@@ -314,4 +325,12 @@ What is open
 - Release 1.1's repair script rebuffers with the global route guides of the database, and a net that the stage routed
   again keeps the guides of its old pins (RSZ-0074). Either the stage must leave no setup to repair on such nets, or
   it must write fresh guides for them.
+- The threshold swaps still take a few ps from paths whose own cells keep their masters (through the pin loads and
+  slews of the swapped cells beside them). The swap step needs a last round that takes back the swaps next to the
+  worst paths until the worst slack is back to its value before the swaps.
+- With 170 gates the own clock-tree check read ``FAIL insertion_SS 355.0 ps ... at
+  u_pass_scheduler.slot_cycle[2]$_SDFF_PN0_/CLK (limit 340)`` and ``FAIL skew_SS 74.8 ps`` on trial 6's routed
+  database: the new gates load the region nets, and the leaves that stay on them arrive later. With 84 gates (trial
+  1) insertion was 339.3 ps. The region buffers need their drive raised where gates are added, or the plan must
+  spread its gates over the regions.
 - The power goal (73.4 mW) is not yet met by a routed, repaired trial.
