@@ -325,9 +325,11 @@ What is open
 - Release 1.1's repair script rebuffers with the global route guides of the database, and a net that the stage routed
   again keeps the guides of its old pins (RSZ-0074). Either the stage must leave no setup to repair on such nets, or
   it must write fresh guides for them.
-- The threshold swaps still take a few ps from paths whose own cells keep their masters (through the pin loads and
-  slews of the swapped cells beside them). The swap step needs a last round that takes back the swaps next to the
-  worst paths until the worst slack is back to its value before the swaps.
+- The threshold swaps still take about 1 ps from the worst path (+8.2 to +7.4 ps on the flow's estimate of trial 1's
+  repaired database) although its own cells keep their masters. Taking back the swaps on and beside the paths under
+  +7.7 ps, and on every flop of their end flops' leaves, left +6.4 ps, so the loss is not local: the swapped flops
+  change the clock-pin load of whole leaves and regions, and the arrivals move. Flop swaps need to be judged with the
+  clock tree, or left out at a cost of up to 0.40 mW of the recovery.
 - With 170 gates the own clock-tree check read ``FAIL insertion_SS 355.0 ps ... at
   u_pass_scheduler.slot_cycle[2]$_SDFF_PN0_/CLK (limit 340)`` and ``FAIL skew_SS 74.8 ps`` on trial 6's routed
   database: the new gates load the region nets, and the leaves that stay on them arrive later. With 84 gates (trial

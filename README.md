@@ -168,8 +168,10 @@ the flops' hold condition, and gives cells with slack their RVT twin.
 **Release 1.2 is not signed off.** No routed and repaired trial has yet met every goal, and the run of record has not
 been made. The first trial (84 gates for 1,178 flops) passed lock, equiv, rtl, frozen, gatesim and the layout checks,
 and lowered power to 73.96 mW, but missed the power goal and hold in shift mode (-4.4 ps at the stream inputs), and
-left the enable cells' inputs over the slew limit. The repairs for those two are in the stage now; the trials with
-more gates stopped in the router and in release 1.1's repair script. The trials and what is open are in
+left the enable cells' inputs over the slew limit. The slew and shift-mode hold repair and the RVT swaps on that
+database (trial 7) brought the logic to 18.16 mW (73.66 mW in all), but the swaps were then timed without wires and
+left setup at -76 ps, which the swap step now prevents. The trials with 170 gates stopped in the router and in release
+1.1's repair script, and moved the clock tree's insertion to 355.0 ps. The trials and what is open are in
 runs/power_recovery.rst.
 
 The run of record is to be `make signoff-all` in one clean clone at one commit, placed beside the folder of the locked
@@ -181,13 +183,15 @@ limits so that `lock` is compared. From the trial times, on 15 cores:
 | release 1.1 ECO: copy, synthesis, cone patch, stages, GDS | 8 | 34 min | 68 |
 | release 1.2 plan | 1 | 4 min | 102 |
 | release 1.2 stage: gates and routing, extraction, repair, shift hold, swaps, finish | 8 | about 75 min | 106 |
-| releases 1.0 and 1.1 sign-off runs side by side (`make signoff-releases`) | 3 + 3 | about 60 min | 102 |
+| releases 1.0 and 1.1 sign-off runs side by side (`make signoff-releases`) | 3 + 3 | 63 min | 102 |
 | own checks of releases 1.0 and 1.1 | 2 | 25 min | about 165 |
 | release 1.2 sign-off run | 7 | 41 min | about 181 |
 | own checks of release 1.2 | 2 | 12 min | about 222 |
 
 At most 14 threads run at once (the 1.2 stage beside the two release sign-off runs). The release run and the views of
-release 1.2 follow on the same database.
+release 1.2 follow on the same database. The 63 minutes are those of release 1.1's configuration at `-j 3` in the main
+checkout at commit eb7c1d4, beside the release 1.2 trials: SIGNOFF PASS, 30 passed, `lock` and `record` (16 of 16)
+included. The other times are those of run `eco_monitor` and of the release 1.2 trials.
 
 ## Layout of the repository
 
