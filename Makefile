@@ -360,7 +360,7 @@ $(POWER_STAMPS)/plan.sum: $(MONITOR_FLOW)/6_final.v eco/gate_enables.py eco/cone
 	$(content_stamp)
 $(POWER)/plan/gates.json: $(POWER_STAMPS)/plan.sum
 	@mkdir -p $(POWER)/plan
-	python3 eco/gate_enables.py $(MONITOR_FLOW)/6_final.v $@ --liberty $(MONITOR_LIBERTY) \
+	python3 eco/gate_enables.py $(MONITOR_FLOW)/6_final.v $@ --minimum 6 --liberty $(MONITOR_LIBERTY) \
 		> $(POWER)/plan/plan.log 2>&1 || (tail -20 $(POWER)/plan/plan.log; false)
 	@tail -1 $(POWER)/plan/plan.log
 
@@ -375,7 +375,8 @@ $(POWER_FLOW)/2_route.odb: $(POWER_STAMPS)/eco.sum
 	@grep "^eco: [0-9]" $(POWER_FLOW)/logs/1_power.log | tail -5
 
 $(POWER_STAMPS)/repair.sum: $(POWER_FLOW)/2_route.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
-		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl eco/shift_hold.tcl eco/swap.tcl eco/route_near.tcl constraints/shift.sdc FORCE
+		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl eco/func_slack.tcl eco/shift_hold.tcl eco/swap.tcl \
+		eco/route_near.tcl constraints/shift.sdc FORCE
 	$(content_stamp)
 $(POWER_FLOW)/3_repair.odb: $(POWER_STAMPS)/repair.sum
 	$(POWER_ENV) $(OPENROAD) eco/extract.tcl > $(POWER_FLOW)/logs/2_extract.log 2>&1 || \
@@ -383,9 +384,12 @@ $(POWER_FLOW)/3_repair.odb: $(POWER_STAMPS)/repair.sum
 	$(POWER_ENV) $(OPENROAD) eco/repair.tcl > $(POWER_FLOW)/logs/2_repair.log 2>&1 || \
 		(tail -20 $(POWER_FLOW)/logs/2_repair.log; false)
 	@grep "^eco:" $(POWER_FLOW)/logs/2_repair.log | tail -3
+	cp $(POWER_FLOW)/3_repair.odb $(POWER_FLOW)/3_release11_repair.odb
+	$(POWER_ENV) $(OPENROAD) eco/func_slack.tcl > $(POWER_FLOW)/logs/2_func_slack.log 2>&1 || \
+		(tail -20 $(POWER_FLOW)/logs/2_func_slack.log; false)
 	$(POWER_ENV) $(OPENROAD) eco/shift_hold.tcl > $(POWER_FLOW)/logs/2_shift_hold.log 2>&1 || \
 		(tail -20 $(POWER_FLOW)/logs/2_shift_hold.log; false)
-	@grep "^eco:" $(POWER_FLOW)/logs/2_shift_hold.log | tail -1
+	@grep "^eco:" $(POWER_FLOW)/logs/2_shift_hold.log | tail -8
 	$(POWER_ENV) $(OPENROAD) eco/swap.tcl > $(POWER_FLOW)/logs/2_swap.log 2>&1 || \
 		(tail -20 $(POWER_FLOW)/logs/2_swap.log; false)
 	@grep "^eco:" $(POWER_FLOW)/logs/2_swap.log | tail -1

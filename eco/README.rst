@@ -80,6 +80,8 @@ final database and has no RTL change, so ``files.synth`` stays release 1.1's pat
    * - ``power.tcl``
      - The stage on release 1.1's routed database: the planned clock gates and their enable cells, placement of new
        cells with every start cell locked, and routing of the changed nets
+   * - ``func_slack.tcl``
+     - The functional setup slack of every register input pin, for ``shift_hold.tcl``
    * - ``shift_hold.tcl``
      - Slew repair and shift-mode hold repair after release 1.1's repair script
    * - ``swap.tcl``
@@ -93,17 +95,26 @@ final database and has no RTL change, so ``files.synth`` stays release 1.1's pat
    registers with a synchronous reset or set kept their hold multiplexer on a free-running leaf. For each such flop
    the script builds the truth tables of its next-state cone (up to 18 inputs) and keeps every condition of one or
    two nets, none of them depending on the flop's own state, under which the next state equals the present one.
-   The flops of one leaf that share a condition, three or more, get one gate.
+   The flops of one leaf that share a condition, six or more (``--minimum 6`` in the Makefile), get one gate. Smaller
+   groups were tried and left out: their gates load the region nets and arrive early (runs/power_recovery.rst).
 2. ``power.tcl`` places each gate as a leaf driver on the region net that fed the flops' leaf, so the flops keep the
    number of stages from the root, and sizes it by pin load with the clock tree's own steps. The enable is the
    complement of the condition, taken from the copy of each net nearest the gate that has 40 ps of setup slack. A
    leaf driver left without loads is removed. New cells are legalized with every start cell locked, and the nets
    whose pins changed are routed again.
 3. Release 1.1's ``extract.tcl`` and ``repair.tcl`` follow, the latter with 6 ps of hold margin.
-4. ``shift_hold.tcl`` repairs slew on the enable cells' inputs and hold in shift mode, where the stream and lane
-   inputs count from the mean ``scan_clk`` arrival.
-5. ``swap.tcl`` gives flops, logic cells and data buffers with 100 ps of setup slack their RVT twin, where 50 ps of
-   setup and 20 ps of hold slack remain. Footprint and pins are the same, so no net is routed again.
+4. ``func_slack.tcl`` writes the functional setup slack of every register input pin, and ``shift_hold.tcl``
+   repairs slew on the enable cells' inputs and hold in shift mode, where the stream and lane inputs count from the
+   mean ``scan_clk`` arrival. Each failing register pin gets its own buffer or delay cell, the smallest that mends
+   it, and only if twice the hold that it adds leaves 25 ps of the pin's functional setup slack; the rest are
+   reported. A copy of release 1.1's repaired database is kept as ``3_release11_repair.odb``.
+5. ``swap.tcl`` gives logic cells and data buffers with 100 ps of setup slack their RVT twin, where 50 ps of setup
+   and 20 ps of hold slack remain, with the SPEF read again before each check. Flops are swapped only on quiet
+   leaves, whose every load is a flop with those margins, since a flop's twin changes the clock-pin load of its leaf.
+   The cells on the lane inputs keep their masters. The timer carries the worst input slew of a cell to its output,
+   so a swap on a side path can slow a critical path: where the worst slack falls, the swaps within three cells of
+   the side inputs of the worst paths are taken back, and the step fails if the worst setup or hold slack is still
+   below its value before the swaps. Footprint and pins are the same, so no net is routed again.
 6. Release 1.1's ``finish.tcl`` fills the rows and writes the final files under ``build/power/flow``.
 
 Because a gate's enable is the complement of a proved hold condition, each gated register has the same next state

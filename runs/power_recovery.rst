@@ -204,12 +204,21 @@ Fixes
 
 - Clock gates for flops that hold on ungated leaves (line F). ``eco/gate_enables.py`` proves, from release 1.1's
   final netlist, a condition of one or two nets under which each such flop's next state equals its present state, and
-  groups the flops of a leaf that share one: 170 gates for 1,478 flops. ``eco/power.tcl`` hangs each gate on the
-  region net that fed the leaf, with the complement of the condition as its enable. The leaf drivers left without
-  loads are removed (line C, leaf drivers).
-- RVT twins for flops, logic cells and data buffers with slack (line S and the flop clock-pin power of line G).
-  ``eco/swap.tcl`` runs on the routed database after every repair, since the twins share footprint and pins.
-- Shift-mode hold and slew repair (``eco/shift_hold.tcl``), which the first trial showed to be needed.
+  groups the flops of a leaf that share one. Groups of six or more are kept (``--minimum 6``): 84 gates for 1,178
+  flops; groups of three or more gave 170 gates for 1,478 flops and were left out (trials 2 to 6 and the open items).
+  ``eco/power.tcl`` hangs each gate on the region net that fed the leaf, with the complement of the condition as its
+  enable. The leaf drivers left without loads are removed (line C, leaf drivers).
+- RVT twins for logic cells and data buffers with slack (line S), and for flops on quiet leaves (the flop clock-pin
+  power of line G). ``eco/swap.tcl`` runs on the routed database after every repair, since the twins share footprint
+  and pins. A flop's twin has about 3% less clock-pin capacitance (SDFHx1: 0.4915 against 0.4766 fF at TT), which
+  moves the arrival of its whole leaf, so flops are swapped only on leaves whose every load is a flop with 100 ps of
+  setup and 20 ps of hold slack. The timer carries the worst slew of a cell's inputs to its output, so a swap on a
+  side path slows a path that keeps its masters: on trial 1's repaired database the swaps took the worst path from
+  +8.18 to +7.72 ps with none of its cells swapped (slew at ``_128663_/Y`` 44.02 to 46.76 ps at the same load and
+  the same input slew on the path's own pin). Taking back the 6 swaps within three cells of the side inputs of the
+  worst paths left +8.98 ps. The step now does this itself and fails if the worst slack is still lower than before.
+- Shift-mode hold and slew repair (``eco/shift_hold.tcl``), which the first trial showed to be needed. Hold is
+  mended at each failing register pin by its own cell, within the pin's functional setup slack (trial 8).
 
 Tried and left out
 ------------------
@@ -284,7 +293,30 @@ by the whole sign-off run of ``signoff/kermesite_pc_power.toml`` in the main che
        capture spread rose to 45.2 ps (limit 60, margin bound 35). A swapped cell's nets lose their SPEF
        annotation, so the swap session timed them without wires; swap.tcl now reads the SPEF again before each
        check and keeps the 25 cells on the lane inputs. Rerun on trial 1's repaired database, it swapped 12,646
-       cells, and the session's own worst slack was then +7.4 ps, below the +10 ps that repair aims at.
+       cells, and the session's own worst slack was then +7.4 ps, below the +10 ps that repair aims at. Trial 8
+       showed that the -76 ps came from the shift-mode hold repair, not from the swaps (below).
+   * - 8
+     - The stage as committed, from ``make power-plan`` with ``--minimum 6`` (84 gates for 1,178 flops) to the finish,
+       with flops swapped only on quiet leaves (below)
+     - Plan 169 s; power stage 767 s (197 cells added, 23 removed, 369 nets routed again, no router stop); release
+       1.1's repair 784 s, worst setup +11.7 ps on the flow's estimate. The shift-mode hold repair (841 s) then put
+       ``hold19932 (HB4xp67_ASAP7_75t_R)``, 100 ps at SS, on ``m_axis_tready`` for a shift-mode hold of 1.5 ps at
+       ``u_result_output.skid_valid``, since shift mode gives that input 2 ns against a 10 ns period, and the final
+       report read ``slow setup_wns -67.7 setup_tns -2040.0 setup_failing 61``, worst at
+       ``u_result_output.skid_beat[2]$_SDFFE_PN0P_/D`` from ``m_axis_tready``: the same path and the same kind of
+       cell as trial 7's -76 ps. The swaps (171 s) kept the worst slack (-64.24 ps before, -64.14 ps after). A
+       rerun with the functional period and port budgets written into the shift session's SDC and
+       ``-setup_margin 20`` put the same cell in the same place, so ``repair_timing -hold`` was replaced: each
+       failing endpoint now gets its own buffer or delay cell ahead of the register pin, taken only where the pin's
+       functional setup slack, written by ``eco/func_slack.tcl`` from a functional session, has room for twice the
+       hold that the cell adds. On trial 1's repaired database it mended ``u_result_output.skid_valid`` (1.8 to
+       12.7 ps, functional setup 191.6 ps) and ``output_valid`` (5.6 to 16.9 ps) with BUFx2. That session still did
+       not see trial 1's sign-off miss at ``u_control_input.buffer_data``: OpenSTA passes no edge through a clock
+       gate whose SE is held at 1, so with the case analysis on the ``scan_enable`` port the gated registers go
+       untimed in the flow, while the sign-off command times them. The session now holds the scan flops' SE pins at
+       1 in place of the port (9,876 pins); it then read -8.5 ps at ``u_control_input.buffer_data[1][4]`` and
+       mended 38 register pins (HB3xp67 or HB4xp67 on 28 ``buffer_data`` and ``buffer_last`` pins with 309 to
+       358 ps of functional setup, BUFx2 on the rest), leaving 6.2 ps at an SRAM address pin as its worst.
 
 Power of trial 1 by group, against release 1.1 (eco/power_report.py on its sign-off run):
 
@@ -325,11 +357,11 @@ What is open
 - Release 1.1's repair script rebuffers with the global route guides of the database, and a net that the stage routed
   again keeps the guides of its old pins (RSZ-0074). Either the stage must leave no setup to repair on such nets, or
   it must write fresh guides for them.
-- The threshold swaps still take about 1 ps from the worst path (+8.2 to +7.4 ps on the flow's estimate of trial 1's
-  repaired database) although its own cells keep their masters. Taking back the swaps on and beside the paths under
-  +7.7 ps, and on every flop of their end flops' leaves, left +6.4 ps, so the loss is not local: the swapped flops
-  change the clock-pin load of whole leaves and regions, and the arrivals move. Flop swaps need to be judged with the
-  clock tree, or left out at a cost of up to 0.40 mW of the recovery.
+- The threshold swaps took about 1 ps from the worst path although its own cells kept their masters. The cause was
+  found to be the timer's slew merging (Fixes); an earlier take-back of the swaps on the paths' nets and on the
+  loads beside them made it worse (+6.4 ps), since a load taken back to LVT adds input capacitance. Flops on leaves
+  with a path near its limit keep their masters, so part of the 0.40 mW that every flop swap would give is not
+  taken.
 - With 170 gates the own clock-tree check read ``FAIL insertion_SS 355.0 ps ... at
   u_pass_scheduler.slot_cycle[2]$_SDFF_PN0_/CLK (limit 340)`` and ``FAIL skew_SS 74.8 ps`` on trial 6's routed
   database: the new gates load the region nets, and the leaves that stay on them arrive later. With 84 gates (trial
