@@ -368,8 +368,10 @@ $(POWER_STAMPS)/eco.sum: $(POWER)/plan/gates.json $(MONITOR_FLOW)/6_final.odb $(
 		flow/corners.tcl eco/power.tcl eco/route_near.tcl FORCE
 	$(content_stamp)
 $(POWER_FLOW)/2_route.odb: $(POWER_STAMPS)/eco.sum
-	@mkdir -p $(POWER_FLOW)/logs
+	@mkdir -p $(POWER_FLOW)/logs $(POWER_FLOW)/reports
 	ln -sfn $(abspath $(FLOW_BUILD)/lib) $(POWER_FLOW)/lib
+	rm -rf $(POWER_FLOW)/reports/scan_chains
+	cp -r $(MONITOR_FLOW)/reports/scan_chains $(POWER_FLOW)/reports/scan_chains
 	$(POWER_ENV) $(OPENROAD) eco/power.tcl > $(POWER_FLOW)/logs/1_power.log 2>&1 || \
 		(tail -20 $(POWER_FLOW)/logs/1_power.log; false)
 	@grep "^eco: [0-9]" $(POWER_FLOW)/logs/1_power.log | tail -5

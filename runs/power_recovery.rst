@@ -317,6 +317,21 @@ by the whole sign-off run of ``signoff/kermesite_pc_power.toml`` in the main che
        1 in place of the port (9,876 pins); it then read -8.5 ps at ``u_control_input.buffer_data[1][4]`` and
        mended 38 register pins (HB3xp67 or HB4xp67 on 28 ``buffer_data`` and ``buffer_last`` pins with 309 to
        358 ps of functional setup, BUFx2 on the rest), leaving 6.2 ps at an SRAM address pin as its worst.
+   * - 9
+     - Trial 8's power stage, then release 1.1's extraction and repair, ``func_slack.tcl``, the new shift-mode hold
+       step, the swaps and the finish, as committed (scripts of commit a29f1b8)
+     - Repair 1,066 s, functional slack 74 s, shift-mode hold 995 s (42 cells, 67 nets routed again, the router
+       ended with 0 markers), swaps 196 s (7,757 of 8,204 candidates, 2,029 flops on 181 of 661 quiet leaves;
+       worst setup +8.49 ps before, +8.03 ps after, +9.29 ps once 13 swaps near the worst paths were taken back),
+       finish 100 s. Final report: ``slow setup_wns 12.6``, ``fast hold_wns 6.2``. Sign-off groups frozen,
+       electrical, slack, power and clocks (``--only``, 21 minutes at ``-j 7``): all pass; figures
+       ``power_mw=73.852 setup_slack_ns=0.012634 hold_slack_ns=0.006157``, clock slew 53.089 ps, shift-mode hold
+       +18.7 ps at SS; frozen: 243 cells added, 23 removed, 7,742 resized, 0 moved, 534 nets routed again. Goal
+       ``fail power_mw: 73.852 (at most 73.4)``. Own checks with the release 1.2 bounds (``make power-checks``):
+       insertion 339.5 ps and skew 58.2 ps at SS (falling edge 368.6 and 65.4 ps, not derated), lane margin
+       35.4 ps, SLVT 5.72%, 18 chains shift, shift capture premise holds; the scan check first failed with ``FAIL
+       chain_files 0 chain order files in build/power/flow/reports/scan_chains, 18 expected``, and the stage now
+       copies release 1.1's chain files, which it does not change.
 
 Power of trial 1 by group, against release 1.1 (eco/power_report.py on its sign-off run):
 

@@ -123,3 +123,30 @@ min = 0.004
 [[goal]]
 figure = "clock_slew_ps"
 max = 55
+
+# ECO TARGETS
+# From the trial of the committed stage on release 1.1's final database (trial 9 in runs/power_recovery.rst, whose
+# frozen check measured 243 cells added, 23 removed, 7,742 resized, none moved and 534 nets routed again). The stage
+# repeats exactly at its pinned 8 threads, so the bounds leave only a small allowance: the 84 clock gates with their
+# enable cells, release 1.1's repair cells, 42 slew and shift-mode hold cells; the 23 leaf drivers left without
+# loads; the RVT swaps (7,744 in the trial) and repair's own resizing; the nets whose pins change, with the router's
+# neighbour reroutes.
+[[goal]]
+figure = "cells_added"
+max = 255
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_resized"
+max = 8000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 560
