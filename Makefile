@@ -452,11 +452,14 @@ endif
 include eco/power_report.mk
 
 # make signoff builds releases 1.0, 1.1 and 1.2 in turn, judges release 1.2 and runs the project's own checks on its
-# database. make signoff-releases judges releases 1.0 and 1.1 side by side and then runs their own checks. Started
-# once make signoff has begun the 1.2 stage (build/power/plan/gates.json written), it finds both databases built and
-# adds only their GDS, so the two runs share no target. Thread counts are pinned so that both together stay within 15.
+# database. make signoff-releases judges releases 1.0 and 1.1 one after the other and then runs their own checks.
+# Started once make signoff has begun the 1.2 stage (build/power/plan/gates.json written), it finds both databases
+# built and adds only their GDS, so the two targets share no target. Thread counts are pinned so that both together
+# stay within 15. Memory binds too: in run power_recovery the two release runs side by side (-j 3 each) beside the
+# stage's router (19 GB at its peak) ran the machine's 47 GB out, and the kernel stopped release 1.1's run; one
+# release run at a time beside the stage, and two sign-off runs at most at any time, leave room.
 SIGNOFF_THREADS ?= 7
-RELEASE_SIGNOFF_THREADS ?= 3
+RELEASE_SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?= -j $(SIGNOFF_THREADS)
 RELEASE_SIGNOFF_FLAGS ?= -j $(RELEASE_SIGNOFF_THREADS)
 
@@ -474,18 +477,18 @@ signoff: $(POWER_FLOW)/6_final.gds signoff/bumps.toml
 signoff-releases: signoff/bumps.toml $(FLOW_BUILD)/6_final.gds $(MONITOR_FLOW)/6_final.gds
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/kermesite_pc.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1 & release=$$!; \
-	signoff run signoff/kermesite_pc_monitor.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.1.log 2>&1 & \
-	monitor=$$!; \
-	wait $$release || status=1; wait $$monitor || status=1; \
-	tail -1 build/signoff/release_1.0.log build/signoff/release_1.1.log; \
+	signoff run signoff/kermesite_pc.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1 || status=1; \
+	signoff run signoff/kermesite_pc_monitor.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.1.log 2>&1 || \
+		status=1; \
+	tail -n 1 build/signoff/release_1.0.log build/signoff/release_1.1.log; \
 	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) checks || status=1; $(MAKE) monitor-checks || status=1; \
 	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
 	exit $$status
 
 # RUN OF RECORD
 # Both sign-off targets from one commit: make signoff in the background, and make signoff-releases as soon as the 1.2
-# stage has begun, so that releases 1.0 and 1.1 are judged beside it. Release 1.2's figures are written to
+# stage has begun, so that releases 1.0 and 1.1 are judged beside it (at most 7 + 4 threads, or 8 + 4 while the stage
+# runs). Release 1.2's figures are written to
 # runs/signoff.csv (--record); those of 1.0 and 1.1 are compared with their rows there.
 .PHONY: signoff-all
 signoff-all:
@@ -495,7 +498,7 @@ signoff-all:
 	while [ ! -f $(POWER)/plan/gates.json ] && kill -0 $$main 2>/dev/null; do sleep 30; done; \
 	$(MAKE) signoff-releases > build/signoff/make_signoff_releases.log 2>&1 || status=1; \
 	wait $$main || status=1; \
-	tail -4 build/signoff/make_signoff.log build/signoff/make_signoff_releases.log; \
+	tail -n 4 build/signoff/make_signoff.log build/signoff/make_signoff_releases.log; \
 	exit $$status
 
 # CI

@@ -5,9 +5,14 @@ set report_dir $build_dir/reports
 
 # ECO PICTURE
 # The outline dump of release 1.1 with every cell that the ECO added drawn as a 4 um square in the clock tree's
-# colour, so that the patch shows at the picture's scale; other cells keep their kinds.
+# colour, so that the patch shows at the picture's scale; other cells keep their kinds. Release 1.2's stage also
+# lists the cells of its shift-mode hold step, which release 1.1's folder does not have.
 set added [dict create]
-foreach file {eco_patch_added.txt eco_repair_added.txt} {
+set lists {eco_patch_added.txt eco_repair_added.txt}
+if {[file exists $report_dir/eco_shift_added.txt]} {
+  lappend lists eco_shift_added.txt
+}
+foreach file $lists {
   set channel [open $report_dir/$file]
   foreach name [split [string trim [read $channel]] \n] {
     dict set added $name 1

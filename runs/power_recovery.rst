@@ -362,6 +362,169 @@ drivers and the lighter leaves outweigh the new gates. What the RVT swaps give o
 database with its workload activity: every SDFHx1 flop as RVT takes 0.40 mW off, and every other LVT or SLVT cell off
 the clock network 0.24 mW more.
 
+Run of record: power_recovery
+-----------------------------
+
+``make signoff-all`` in a clean clone of commit 4b819fa, with an empty build folder, beside the folder of the locked
+limits (so ``lock`` is compared). Releases 1.0 and 1.1 were built in the same clone at 317ba19, whose files for those
+stages are unchanged at 4b819fa; ``make signoff-all`` found them current by their content stamps. Release 1.1's
+netlist equals that of run ``eco_monitor`` (same MD5 of ``6_final.v``), and the stage gave the trial's counts (197
+cells added and 23 removed by the gates, 42 shift-mode cells, 7,744 swaps). Times and verdicts are in the README
+(Release 1.2).
+
+- ``kermesite_pc_power``: ``SIGNOFF OPEN kermesite_pc_power (not signed off): 28 passed; open: goals``, the open item
+  being ``fail power_mw: 73.852 (at most 73.4)`` on the pending list; ``lock`` 2 of 2 passed; figures written to
+  runs/signoff.csv.
+- ``kermesite_pc``: ``SIGNOFF PASS kermesite_pc: 29 passed``, ``lock`` 3 of 3 passed, ``record`` 16 of 16.
+- ``kermesite_pc_monitor``: the first run was stopped by the kernel after 5 minutes (``Out of memory: Killed process
+  29137 (python3)``), beside the stage's router and release 1.0's run; the run made again by hand at 17:00 in the same clone at the
+  same commit (``-j 4``) had not ended when this was written.
+- Own checks: ``make checks`` (release 1.0), ``make monitor-checks`` (release 1.1) and ``make power-checks`` (release
+  1.2) each end with 0 failing items in every script.
+
+Release 1.2 against release 1.1 (run ``eco_monitor``), from the sign-off runs and the own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - Workload power at TT (mW)
+     - 75.416
+     - 73.852
+     - -1.564
+   * - Clock network (mW)
+     - 5.823
+     - 5.615
+     - -0.208
+   * - Registers (mW)
+     - 7.764
+     - 6.482
+     - -1.282
+   * - Combinational (mW)
+     - 6.214
+     - 6.140
+     - -0.074
+   * - Macro pins (mW)
+     - 0.116
+     - 0.116
+     - 0
+   * - Leakage in all (mW)
+     - 0.131
+     - 0.105
+     - -0.026
+   * - Setup (ps)
+     - +12.4 (func SS)
+     - +12.6 (func SS)
+     - +0.2
+   * - Hold (ps)
+     - +4.3 (shift SS)
+     - +6.2 (func FF); shift SS +18.7
+     - +1.9
+   * - Clock-pin slew at TT (ps)
+     - 53.1
+     - 53.1
+     - 0
+   * - Data slew at SS (ns)
+     - 0.3006
+     - 0.3095 (``power_gate_12/SE``)
+     - +0.0089
+   * - clk_core insertion, rising, SS / TT / FF (ps)
+     - 339.4 / 280.7 / 251.9
+     - 339.5 / 280.7 / 252.0
+     - +0.1 at SS
+   * - clk_core insertion, falling, SS (ps, same basis)
+     - 368.5
+     - 368.6
+     - +0.1
+   * - clk_core skew, rising, SS / TT / FF (ps)
+     - 56.9 / 51.9 / 52.7
+     - 58.2 / 53.4 / 53.1
+     - +1.3 at SS
+   * - clk_core skew, falling, SS (ps)
+     - 64.9
+     - 65.4
+     - +0.5
+   * - Lane margin (ps)
+     - 35.4
+     - 35.4
+     - 0
+   * - Static IR drop, VDD / VSS
+     - 1.30% / 1.47%
+     - 1.30% / 1.47%
+     - 0
+   * - SLVT share
+     - 7.58%
+     - 5.72%
+     - -1.86 points
+   * - Cell area (um2)
+     - 11,232
+     - 11,267
+     - +35
+   * - DRC, LVS, router markers
+     - pass, pass, 0
+     - pass, pass, 0
+     -
+
+Power by unit, from ``make power-report`` on trial 9's sign-off folder (the same stage, whose power figure the run of
+record repeats to the last digit; mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+   * - u_fft_pipeline
+     - 8.441
+     - 8.398
+   * - clock tree (top level)
+     - 4.559
+     - 4.239
+   * - repair buffers (top level)
+     - 1.590
+     - 1.567
+   * - u_interference_detector
+     - 1.283
+     - 1.149
+   * - u_replica_multiply
+     - 1.196
+     - 1.191
+   * - u_segment_buffer
+     - 0.915
+     - 0.296
+   * - u_pass_scheduler
+     - 0.770
+     - 0.537
+   * - u_control_input
+     - 0.199
+     - 0.183
+   * - u_output_reorder
+     - 0.165
+     - 0.156
+   * - u_spectrum_buffer
+     - 0.133
+     - 0.130
+   * - u_result_output
+     - 0.103
+     - 0.040
+   * - lane FIFOs and receivers
+     - 0.377
+     - 0.287
+   * - other units
+     - 0.070
+     - 0.063
+   * - total logic
+     - 19.801
+     - 18.236
+
+The largest drops are in the segment buffer (0.62 mW), the pass scheduler (0.23 mW) and the interference detector
+(0.13 mW), whose held registers the gates stop; the clock tree's top level lost 0.32 mW, where 23 leaf drivers were
+removed. Leakage fell by 0.026 mW in all.
+
 What is open
 ------------
 
@@ -382,4 +545,14 @@ What is open
   database: the new gates load the region nets, and the leaves that stay on them arrive later. With 84 gates (trial
   1) insertion was 339.3 ps. The region buffers need their drive raised where gates are added, or the plan must
   spread its gates over the regions.
-- The power goal (73.4 mW) is not yet met by a routed, repaired trial.
+- The power goal (73.4 mW) is missed: 73.852 mW in trial 9 and in the run of record. It stays in signoff/pending
+  with its figure and cause. Three attempts missed it: trial 1 (84 gates, 73.958 mW), trial 7 (the same with every
+  cell with slack swapped: 73.66 mW, but setup -76 ps from the shift-mode hold cell and flop swaps that moved the
+  clock arrivals) and trials 2 to 6 (170 gates: router and repair stops, insertion 355.0 ps and skew 74.8 ps). The
+  next attempt is the region buffers sized for the added gates, then the groups of three to five flops (about 300
+  more flops), and flop swaps judged with the clock tree.
+- The shift-mode hold step takes a cell only where twice the hold that it adds fits in the pin's functional setup
+  slack; the factor stands for the slow corner's larger delay and was not measured cell by cell. The sign-off run's
+  functional setup check judges the result.
+- The insertion bound has 0.5 ps left (339.5 ps against 340 at SS in trial 9), and the lane margin 0.4 ps (35.4 ps
+  against 35).

@@ -6,7 +6,8 @@ transmitted hop by overlap-save fast convolution (one shared 1,024-point FFT for
 interference in the frequency domain, and streams the compressed range samples out on a 32-bit AXI4-Stream. It is hardened
 flat in ASAP7 at 1.0 GHz as the block `kermesite_pc`, with 23 SRAM macros. Release 1.1 adds a monitor bit to the
 threshold setting, with which a channel flags interference without removing it; it is made as an ECO on release 1.0's
-database. Release 1.2, a power recovery on release 1.1's database, is in progress and not signed off.
+database. Release 1.2, a power recovery on release 1.1's database, meets every bar and margin goal but misses its
+power goal (73.85 mW against 73.4 mW), which stays open.
 
 ![Final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_final.png)
 
@@ -163,35 +164,87 @@ signoff/kermesite_pc_power.toml with the same locked limits and those goals.
 The power report of release 1.1 (runs/power_recovery.rst) shows 3.9 mW in 3,086 flops on ungated leaves, 1,762 of
 them with an enable that synthesis did not turn into a clock gate because of their synchronous reset. The stage adds
 clock gates for them at the netlist level, each with an enable that eco/gate_enables.py proves to be the complement of
-the flops' hold condition, and gives cells with slack their RVT twin.
+the flops' hold condition (84 gates for 1,178 flops, in groups of six or more), mends shift-mode hold at the register
+pins within their functional setup slack, and gives cells with slack their RVT twin (7,744 cells).
 
-**Release 1.2 is not signed off.** No routed and repaired trial has yet met every goal, and the run of record has not
-been made. The first trial (84 gates for 1,178 flops) passed lock, equiv, rtl, frozen, gatesim and the layout checks,
-and lowered power to 73.96 mW, but missed the power goal and hold in shift mode (-4.4 ps at the stream inputs), and
-left the enable cells' inputs over the slew limit. The slew and shift-mode hold repair and the RVT swaps on that
-database (trial 7) brought the logic to 18.16 mW (73.66 mW in all), but the swaps were then timed without wires and
-left setup at -76 ps, which the swap step now prevents. The trials with 170 gates stopped in the router and in release
-1.1's repair script, and moved the clock tree's insertion to 355.0 ps. The trials and what is open are in
-runs/power_recovery.rst.
+**Release 1.2 is not signed off: its power goal is open.** Run `power_recovery` (runs/power_recovery.rst) is `make
+signoff-all` in one clean clone of commit 4b819fa with an empty build folder, placed beside the folder of the locked
+limits. The clone built release 1.0 (`make gds`) and release 1.1 (`make monitor-gds`) at commit 317ba19,
+whose files for those stages are the same at 4b819fa, and `make signoff-all` at 4b819fa found both current by their
+content stamps and went on from the release 1.2 plan. Release 1.2's configuration gave SIGNOFF OPEN, 28 passed, with
+`lock` passed and one open item, the power goal on the pending list; its figures are recorded in runs/signoff.csv
+(`--record`). Release 1.0's gave SIGNOFF PASS, 29 passed, `lock` and `record` included, with every figure of the
+release 1.0 table above unchanged. Release 1.1's run was stopped by the kernel when the machine ran out of memory
+(below); run again by hand in the same clone at the same commit from 17:00, it had not ended when this was written. The project's own checks pass on all three
+databases, and those of releases 1.0 and 1.1 read the figures of their tables above.
 
-The run of record is to be `make signoff-all` in one clean clone at one commit, placed beside the folder of the locked
-limits so that `lock` is compared. From the trial times, on 15 cores:
-
-| Step | Threads | Time | Start (min) |
+| Target | Limit or goal | Release 1.2 (`power_recovery`) | Release 1.1 (`eco_monitor`) |
 |---|---|---|---|
-| release 1.0 flow to its final database (`make signoff`) | 8 | 68 min | 0 |
-| release 1.1 ECO: copy, synthesis, cone patch, stages, GDS | 8 | 34 min | 68 |
-| release 1.2 plan | 1 | 4 min | 102 |
-| release 1.2 stage: gates and routing, extraction, repair, shift hold, swaps, finish | 8 | about 75 min | 106 |
-| releases 1.0 and 1.1 sign-off runs side by side (`make signoff-releases`) | 3 + 3 | 63 min | 102 |
-| own checks of releases 1.0 and 1.1 | 2 | 25 min | about 165 |
-| release 1.2 sign-off run | 7 | 41 min | about 181 |
-| own checks of release 1.2 | 2 | 12 min | about 222 |
+| Workload power at TT (goal) | at most 73.4 mW | **73.852 mW, open** | 75.416 mW |
+| Logic power: clock network, registers, combinational | (reported) | 5.615, 6.482, 6.140 mW | 5.823, 7.764, 6.214 mW |
+| Setup, both modes, SS/TT/FF, 5% OCV (goal) | at least +12 ps | +12.6 ps (func, SS) | +12.4 ps |
+| Hold, both modes, SS/TT/FF (goal) | at least +4 ps | +6.2 ps (func, FF); shift +18.7 ps at SS | +4.3 ps (shift, SS) |
+| Clock-pin slew at TT (goal) | at most 55 ps | 53.1 ps | 53.1 ps |
+| Data slew | Liberty's (0.32 ns at SS) | 0.3095 ns (power_gate_12/SE) | 0.3006 ns |
+| Port skew, clk_core | 50 ps | 22.6 ps (SS) | 22.9 ps |
+| clk_core insertion, SS / TT / FF (own bound at SS) | at most 340 ps | 339.5 / 280.7 / 252.0 ps | 339.4 / 280.7 / 251.9 ps |
+| clk_core skew, SS / TT / FF (own bound at SS) | at most 60 ps | 58.2 / 53.4 / 53.1 ps | 56.9 / 51.9 / 52.7 ps |
+| Falling edge at SS, on the same basis | (reported) | 368.6 ps, skew 65.4 ps | 368.5 ps, skew 64.9 ps |
+| Lane margin, SS and FF (own bound) | at least 35 ps | 35.4 ps | 35.4 ps |
+| SLVT share | at most 32% | 5.72% | 7.58% |
+| Scan shift through every chain | 18 chains | 18 of 18 (9,876 flops) | 18 of 18 |
+| Static IR drop per rail | 2% | VDD 1.30%, VSS 1.47% | VDD 1.30%, VSS 1.47% |
+| Cell area | (reported) | 11,267 um2 | 11,232 um2 |
+| DRC, LVS, router markers | clean | pass, pass, 0 | pass, pass, 0 |
+| Equivalence with release 1.1's synthesis netlist; with the RTL | every register | 9,903 of 9,903; 10,070 of 10,070 | 9,903; 10,070 |
+| Bench, gate simulation, coverage, mutants | as release 1.1 | 18 of 18 items, 24 of 24, 99.87% and 98.93%, 29 of 30 and 18 of 20 | the same |
+| Stage: cells added, removed, resized, moved; nets routed again (goals) | 255, 25, 8,000, 0, 560 | 243, 23, 7,742, 0, 534 | |
 
-At most 14 threads run at once (the 1.2 stage beside the two release sign-off runs). The release run and the views of
-release 1.2 follow on the same database. The 63 minutes are those of release 1.1's configuration at `-j 3` in the main
-checkout at commit eb7c1d4, beside the release 1.2 trials: SIGNOFF PASS, 30 passed, `lock` and `record` (16 of 16)
-included. The other times are those of run `eco_monitor` and of the release 1.2 trials.
+The power goal stays in signoff/pending with its figure and cause, as three well-founded attempts missed it (runs/
+power_recovery.rst): 84 clock gates for 1,178 held flops (73.958 mW), the same with every cell with slack swapped to
+RVT (73.66 mW, but setup -76 ps from a shift-mode hold cell and flop swaps that moved the clock arrivals), and 170
+gates for 1,478 flops (router and repair stops; clk_core insertion 355.0 ps and skew 74.8 ps at SS). Only groups of
+six or more flops gate without loading the region nets past the insertion bound, and the swaps that keep the margins
+gave 0.11 mW. Release 1.2 goes out from this database with that row open.
+
+![Release 1.2: the stage's cells marked in red on the final layout](doc/images/layout_power_1.2.png)
+
+The picture shows the final database of run `power_recovery`, with every cell that the stage added (gates, enable
+cells, repair and shift-mode hold cells) drawn as a red 4 um square (`make power-image`).
+
+Open and weak points of release 1.2:
+
+- The power goal, above.
+- The insertion bound has 0.5 ps left (339.5 ps against 340 ps at SS) and the lane margin 0.4 ps (35.4 ps against
+  35 ps).
+- The shift-mode hold step takes a cell only where twice the hold that it adds fits in the pin's functional setup
+  slack; the factor is an estimate of the slow corner's delay, and the sign-off run's setup check judges the result.
+- `signoff run --release` of release 1.2's configuration was started on the same database at 17:17 and had not ended
+  when this was written; with the power goal open it cannot pass, since the release run allows nothing open.
+- The 1.0 flow and the 1.1 ECO of the clone were built at commit 317ba19, whose files for those stages are the same
+  at 4b819fa; `make signoff-all` at 4b819fa found them current by their content stamps and went on from the 1.2 plan.
+
+The times of run `power_recovery`, on 15 cores with 47 GB of memory:
+
+| Step | Threads | Time | Clock time |
+|---|---|---|---|
+| release 1.0 flow to its final database and GDS (`make gds`, commit 317ba19, beside the release 1.2 trials) | 8 | 68 min | 12:37 to 13:45 |
+| release 1.1 ECO: copy, synthesis, cone patch, stages, GDS (`make monitor-gds`, beside the trials) | 8 | 44 min | 13:45 to 14:29 |
+| `make signoff-all` at 4b819fa: both releases found current, release 1.2 plan | 1 | 3 min | 15:26 to 15:29 |
+| release 1.2 stage: gates and routing 15, extraction 1, repair 13, slack table 1, shift-mode hold 16, swaps 4, finish and GDS 2 min | 8 | 51 min | 15:29 to 16:21 |
+| release 1.0 sign-off run, `-j 3` | 3 | 60 min | 15:29 to 16:29 |
+| release 1.1 sign-off run, `-j 3`: stopped by the kernel's out-of-memory killer | 3 | 5 min | 15:29 to 15:34 |
+| own checks of releases 1.0 and 1.1 | 1 | 21 min | 16:29 to 16:50 |
+| release 1.2 sign-off run, `-j 7`, with `--record` | 7 | 47 min | 16:21 to 17:08 |
+| own checks of release 1.2 | 1 | 11 min | 17:08 to 17:19 |
+| release 1.1 sign-off run again, by hand, `-j 4` | 4 | not ended when written | from 17:00 |
+
+`make signoff-all` took 113 minutes. At 15:34 the stage's router (19 GB at its peak in the trials) and the two release
+sign-off runs together used up the 47 GB, and the kernel stopped release 1.1's run (`Out of memory: Killed process
+29137 (python3) total-vm:18619040kB, anon-rss:14467480kB`). `make signoff-releases` now runs the two release
+configurations one after the other at `-j 4`, so that no more than two sign-off runs are live at once; that order has
+not yet been run whole. The `tail` lines at the end of both targets used a form that this machine's `tail` refuses with
+several files, which is mended.
 
 ## Layout of the repository
 
@@ -227,10 +280,11 @@ monitor-views-check` write and check release 1.1's hand-off views in `build/moni
 monitor-checks` runs the project's own checks on its database.
 
 Release 1.2 is built by `make power-gds` into `build/power` from release 1.1's final database: the clock-gate plan
-(`make power-plan`), the power stage, release 1.1's extraction and repair, the slew and shift-mode hold repair, the
-threshold swaps and the finish (eco/README.rst). `make power-views`, `make power-views-check`, `make power-checks` and
-`make power-image` do for release 1.2 what their release 1.1 twins do. `make power-report` writes the power report of a
-sign-off run (`POWER_SIGNOFF`, default release 1.1's).
+(`make power-plan`), the power stage, release 1.1's extraction and repair, the functional slack table, the slew and
+shift-mode hold repair, the threshold swaps and the finish (eco/README.rst). `make power-views`, `make
+power-views-check`, `make power-checks` and `make power-image` do for release 1.2 what their release 1.1 twins do.
+`make power-report` writes the power report of a sign-off run and its database (`POWER_SIGNOFF` and `REPORT_FLOW`,
+default release 1.1's).
 
 ## Tools
 
@@ -263,7 +317,7 @@ flow would not shorten it. An earlier clean clone with `CI_THREADS=8` took 952 s
 
 `make signoff` rebuilds releases 1.0, 1.1 and 1.2, runs the sign-off command on release 1.2's configuration
 (`SIGNOFF_FLAGS`, default `-j 7`) and the project's own checks on its database (`make power-checks`). `make
-signoff-releases` runs the configurations of releases 1.0 and 1.1 side by side (`RELEASE_SIGNOFF_FLAGS`, default
-`-j 3` each) and their own checks. `make signoff-all` runs both from one commit, the second as soon as the 1.2 stage
+signoff-releases` runs the configurations of releases 1.0 and 1.1 one after the other (`RELEASE_SIGNOFF_FLAGS`,
+default `-j 4`) and their own checks. `make signoff-all` runs both from one commit, the second as soon as the 1.2 stage
 has begun, and records release 1.2's figures (schedule in the section Release 1.2). These take hours and are not part
 of CI. `make checks-cases` shows each own script failing on its bad input.
