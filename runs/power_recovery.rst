@@ -377,8 +377,9 @@ cells added and 23 removed by the gates, 42 shift-mode cells, 7,744 swaps). Time
   runs/signoff.csv.
 - ``kermesite_pc``: ``SIGNOFF PASS kermesite_pc: 29 passed``, ``lock`` 3 of 3 passed, ``record`` 16 of 16.
 - ``kermesite_pc_monitor``: the first run was stopped by the kernel after 5 minutes (``Out of memory: Killed process
-  29137 (python3)``), beside the stage's router and release 1.0's run; the run made again by hand at 17:00 in the same clone at the
-  same commit (``-j 4``) had not ended when this was written.
+  29137 (python3)``), beside the stage's router and release 1.0's run; the run made again by hand in the same clone at the same commit
+  (``-j 4``, 54 minutes) gave ``SIGNOFF PASS kermesite_pc_monitor: 30 passed``, ``lock`` 2 of 2 and ``record`` 16
+  of 16, with the figures of run ``eco_monitor`` (power 75.416 mW, setup 0.012364 ns, hold 0.004337 ns).
 - Own checks: ``make checks`` (release 1.0), ``make monitor-checks`` (release 1.1) and ``make power-checks`` (release
   1.2) each end with 0 failing items in every script.
 

@@ -175,8 +175,11 @@ content stamps and went on from the release 1.2 plan. Release 1.2's configuratio
 `lock` passed and one open item, the power goal on the pending list; its figures are recorded in runs/signoff.csv
 (`--record`). Release 1.0's gave SIGNOFF PASS, 29 passed, `lock` and `record` included, with every figure of the
 release 1.0 table above unchanged. Release 1.1's run was stopped by the kernel when the machine ran out of memory
-(below); run again by hand in the same clone at the same commit from 17:00, it had not ended when this was written. The project's own checks pass on all three
-databases, and those of releases 1.0 and 1.1 read the figures of their tables above.
+(below); run again by hand in the same clone at the same commit, it gave SIGNOFF PASS, 30 passed, `lock` and `record` (16 of 16)
+included, with every figure of run `eco_monitor`. The project's own checks pass on all three
+databases, and those of releases 1.0 and 1.1 read the figures of their tables above. `make power-views` wrote release
+1.2's hand-off views from the same database and `make power-views-check` read them back with 0 failing items
+(doc/integration.rst, Release 1.2).
 
 | Target | Limit or goal | Release 1.2 (`power_recovery`) | Release 1.1 (`eco_monitor`) |
 |---|---|---|---|
@@ -224,7 +227,7 @@ Open and weak points of release 1.2:
 - The 1.0 flow and the 1.1 ECO of the clone were built at commit 317ba19, whose files for those stages are the same
   at 4b819fa; `make signoff-all` at 4b819fa found them current by their content stamps and went on from the 1.2 plan.
 
-The times of run `power_recovery`, on 15 cores with 47 GB of memory:
+The times of run `power_recovery` (clock times UTC on 2026-12-26), on 15 cores with 47 GB of memory:
 
 | Step | Threads | Time | Clock time |
 |---|---|---|---|
@@ -237,7 +240,7 @@ The times of run `power_recovery`, on 15 cores with 47 GB of memory:
 | own checks of releases 1.0 and 1.1 | 1 | 21 min | 16:29 to 16:50 |
 | release 1.2 sign-off run, `-j 7`, with `--record` | 7 | 47 min | 16:21 to 17:08 |
 | own checks of release 1.2 | 1 | 11 min | 17:08 to 17:19 |
-| release 1.1 sign-off run again, by hand, `-j 4` | 4 | not ended when written | from 17:00 |
+| release 1.1 sign-off run again, by hand, `-j 4`, beside the 1.2 release run and views | 4 | 54 min | 17:00 to 17:54 |
 
 `make signoff-all` took 113 minutes. At 15:34 the stage's router (19 GB at its peak in the trials) and the two release
 sign-off runs together used up the 47 GB, and the kernel stopped release 1.1's run (`Out of memory: Killed process
