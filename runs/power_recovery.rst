@@ -382,6 +382,11 @@ cells added and 23 removed by the gates, 42 shift-mode cells, 7,744 swaps). Time
   of 16, with the figures of run ``eco_monitor`` (power 75.416 mW, setup 0.012364 ns, hold 0.004337 ns).
 - Own checks: ``make checks`` (release 1.0), ``make monitor-checks`` (release 1.1) and ``make power-checks`` (release
   1.2) each end with 0 failing items in every script.
+- ``make power-views`` and ``make power-views-check`` on release 1.2's database: 0 failing items (setup 12.63 ps and
+  hold 25.10 ps in func, hold 18.70 ps in shift, as the sign-off run).
+- ``signoff run --release`` of ``kermesite_pc_power`` on the same database: ``SIGNOFF FAIL kermesite_pc_power (not
+  signed off): 29 passed; failed: goals``, the only failure being the open power goal, which the release run does
+  not allow; ``record`` 16 of 16 against the rows that the run of record wrote.
 
 Release 1.2 against release 1.1 (run ``eco_monitor``), from the sign-off runs and the own checks:
 

@@ -222,8 +222,9 @@ Open and weak points of release 1.2:
   35 ps).
 - The shift-mode hold step takes a cell only where twice the hold that it adds fits in the pin's functional setup
   slack; the factor is an estimate of the slow corner's delay, and the sign-off run's setup check judges the result.
-- `signoff run --release` of release 1.2's configuration was started on the same database at 17:17 and had not ended
-  when this was written; with the power goal open it cannot pass, since the release run allows nothing open.
+- `signoff run --release` of release 1.2's configuration on the same database (in the clone of record, 42 minutes at
+  `-j 6`) gave SIGNOFF FAIL, 29 passed, `record` 16 of 16 against the rows just written: the release run allows
+  nothing open, and its only failure is the open power goal (`fail power_mw: 73.852 (at most 73.4)`).
 - The 1.0 flow and the 1.1 ECO of the clone were built at commit 317ba19, whose files for those stages are the same
   at 4b819fa; `make signoff-all` at 4b819fa found them current by their content stamps and went on from the 1.2 plan.
 
@@ -241,6 +242,8 @@ The times of run `power_recovery` (clock times UTC on 2026-12-26), on 15 cores w
 | release 1.2 sign-off run, `-j 7`, with `--record` | 7 | 47 min | 16:21 to 17:08 |
 | own checks of release 1.2 | 1 | 11 min | 17:08 to 17:19 |
 | release 1.1 sign-off run again, by hand, `-j 4`, beside the 1.2 release run and views | 4 | 54 min | 17:00 to 17:54 |
+| release 1.2 views and their check (`make power-views`, `make power-views-check`) | 1 | 7 min | 17:19 to 17:26 |
+| release 1.2 release run (`signoff run --release`, `-j 6`) | 6 | 42 min | 17:19 to 18:01 |
 
 `make signoff-all` took 113 minutes. At 15:34 the stage's router (19 GB at its peak in the trials) and the two release
 sign-off runs together used up the 47 GB, and the kernel stopped release 1.1's run (`Out of memory: Killed process
