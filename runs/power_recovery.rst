@@ -207,7 +207,10 @@ Fixes
   groups the flops of a leaf that share one. Groups of six or more are kept (``--minimum 6``): 84 gates for 1,178
   flops; groups of three or more gave 170 gates for 1,478 flops and were left out (trials 2 to 6 and the open items).
   ``eco/power.tcl`` hangs each gate on the region net that fed the leaf, with the complement of the condition as its
-  enable. The leaf drivers left without loads are removed (line C, leaf drivers).
+  enable. The leaf drivers left without loads are removed (line C, leaf drivers). The finder's test (tests/eco) runs
+  it on four hand-written netlists (tests/cases/gate_enables). A copy of the finder that keeps nets following the
+  flop's own state as candidates passed the first three; the fourth, ``own_state.v``, was added for it, and that copy
+  then failed it (one group of six flops, flop 0 with an enable that follows its own output, against flops 1 to 5).
 - RVT twins for logic cells and data buffers with slack (line S), and for flops on quiet leaves (the flop clock-pin
   power of line G). ``eco/swap.tcl`` runs on the routed database after every repair, since the twins share footprint
   and pins. A flop's twin has about 3% less clock-pin capacitance (SDFHx1: 0.4915 against 0.4766 fF at TT), which

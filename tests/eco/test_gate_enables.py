@@ -181,3 +181,26 @@ def test_gated_has_no_group(liberty, tmp_path):
 
     groups, log = run_finder("gated", liberty, tmp_path)
     assert groups == [], f"gated.v got a group:\n{log}"
+
+
+def test_own_state_makes_no_enable(liberty, tmp_path):
+    # The finder's rule (eco/README.rst, stage list): no net of a condition depends on the flop's own state. In
+    # own_state.v the select s = en AND q[0] holds all six flops, but follows flop 0's state only.
+    circuit = Circuit(CASES / "own_state.v")
+    flops = [f"r.data[{index}]$_DFFE_PP_" for index in range(6)]
+    value, every = random_values(circuit, 4, [("en", 1)])
+    held = value("s")
+    assert held and held != every, "s is constant in own_state.v"
+    for flop in flops:
+        moved = (~holds_where(circuit, flop, value) & held & every).bit_count()
+        assert not moved, f"{flop} of own_state.v moves while s is 1 in {moved} samples"
+    assert circuit.cells[flops[0]][1]["QN"] in circuit.support("s")
+
+    groups, log = run_finder("own_state", liberty, tmp_path)
+    assert len(groups) == 1, f"expected one group, got {len(groups)}:\n{log}"
+    group = groups[0]
+    assert sorted(group["flops"]) == flops[1:], f"expected flops 1 to 5 only, got {group['flops']}:\n{log}"
+    states = {circuit.cells[flop][1]["QN"] for flop in group["flops"]}
+    for net, level in group["hold"]:
+        assert not circuit.support(net) & states, f"hold net {net} depends on the group's own state"
+    assert "left out {'group below the minimum': 1}" in log, log
