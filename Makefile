@@ -144,6 +144,11 @@ $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sum
 	$(LAYOUT_IMAGE) -rd in_file=$(FLOW_BUILD)/reports/layout_final.txt -rd out_file=$(FLOW_BUILD)/reports/layout_final.png
 	@grep -A30 "^# final:" $(LOGS)/14_final.log | head -24
 
+# The final netlist is written beside the final database and has no rule of its own: without this one (and release
+# 1.1's below), make in an empty build folder finds no way to the netlist that the 1.1 patch reads.
+$(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+	@test -f $@
+
 # GDS
 # KLayout streams the final DEF with the platform's layer map, and every cell stays an instance of its library GDS.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -311,6 +316,10 @@ $(MONITOR_FLOW)/6_final.odb: $(MONITOR_STAMPS)/final.sum
 		(tail -20 $(MONITOR_FLOW)/logs/3_final.log; false)
 	$(LAYOUT_IMAGE) -rd in_file=$(MONITOR_FLOW)/reports/layout_final.txt -rd out_file=$(MONITOR_FLOW)/reports/layout_final.png
 	@grep -A30 "^# final:" $(MONITOR_FLOW)/logs/3_final.log | head -24
+
+# Release 1.1's final netlist, which the 1.2 plan reads, is written beside its final database.
+$(MONITOR_FLOW)/6_final.v: $(MONITOR_FLOW)/6_final.odb
+	@test -f $@
 
 $(MONITOR_FLOW)/6_final.gds: $(MONITOR_FLOW)/6_final.odb flow/stream_gds.py
 	klayout -zz -rd design_name=kermesite_pc -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
