@@ -315,9 +315,9 @@ the same build folder run in turn, because the flow and both floorplan checks sh
 runs share build/xcheck. A step whose prerequisite failed is not run and counts as failed. Each step writes its log in
 build/ci and prints PASS or FAIL with its time when it ends, and the run ends with the counts and the wall time.
 
-`make ci` in a clean clone of commit 2ccf36f, from an empty build folder with `CI_THREADS=6`, beside a release 1.2
-trial stage on 8 threads (load average 7.9), gave 25 passed, 0 failed in 1,097 s, with `lock` passed in each sign-off
-run. The flow sets the time: its global placement runs on one thread for most of its length, so more threads for the
+`make ci` in a clean clone of commit d47a942, from an empty build folder with `CI_THREADS=6`, beside the release 1.0
+flow of a run of record on 8 threads, gave 25 passed, 0 failed in 1,117 s, with `lock` passed in each sign-off run
+(commit 2ccf36f, beside a release 1.2 trial stage: 25 passed in 1,097 s). The flow sets the time: its global placement runs on one thread for most of its length, so more threads for the
 flow would not shorten it. An earlier clean clone with `CI_THREADS=8` took 952 s, and the serial script 2,030 s
 (commit 22f219d).
 
