@@ -221,16 +221,17 @@ are below.
      - ``make signoff`` rebuilds the three releases and judges release 1.2; ``make signoff-releases`` judges
        releases 1.0 and 1.1 on the same databases, side by side with the 1.2 stage, with thread counts pinned to 15
        in all. The schedule is in the README.
-     - run ``power_recovery``: its stage times and its three verdicts from one commit (README, Release 1.2). The
-       run found that memory binds as well: two release runs beside the stage's router ran 47 GB out, and release
-       1.1's run was made again by hand; ``make signoff-releases`` now runs them one after the other.
+     - run ``power_record``: one ``make signoff-all`` from an empty build folder, with its stage times and its three
+       verdicts from one commit (README, Release 1.2). The earlier run ``power_recovery`` found that memory binds as
+       well: two release runs beside the stage's router ran 47 GB out, so ``make signoff-releases`` runs them one
+       after the other, as in run ``power_record``.
    * - P2
      - Release 1.1's clone of record lay outside the folder of the locked limits, so ``lock`` was not applicable; a
        thinned workload case with a matching model change would have lowered power and still passed.
      - serious
      - The clone of record sits where the lock is found, and ``lock`` must pass in every configuration's run. The
        bench, its cases and the release 1.1 patch are locked.
-     - the lock item of each verdict of run ``power_recovery`` (passed in all three) and of CI
+     - the lock item of each verdict of run ``power_record`` (passed in all three) and of CI
    * - P3
      - A narrowed clock-gate enable in the RTL changes a register's next state in unreachable states, so register
        equivalence with release 1.1 fails, or against a new netlist leaves the port function unproven.
@@ -239,7 +240,8 @@ are below.
        a hold condition proved over its flops' cones, so every register keeps its next state in every state and
        ``files.synth`` stays release 1.1's netlist.
      - the sign-off ``equiv`` (9,903 of 9,903 registers) and ``rtl`` (10,070 of 10,070) checks of release 1.2 in run
-       ``power_recovery``, and tests/eco (a flop whose mux does not hold gets no gate)
+       ``power_record``, and tests/eco (a flop whose mux does not hold gets no gate; no enable follows a flop's own
+       state)
    * - P4
      - The own clock-tree check read rising edges only, and the falling-edge figure of the hand-off view was taken as
        carrying the 5% derate. On the check's basis the falling edge reads 367.4 ps at SS on release 1.0 and 368.5 ps
@@ -257,5 +259,5 @@ are below.
        +4 ps, clock-pin slew at most 55 ps at TT in the configuration, insertion at most 340 ps and skew at most 60 ps
        at SS and lane margin at least 35 ps in the own checks' bounds for the release 1.2 database.
      - the goals of ``signoff/kermesite_pc_power.toml`` and tests/checks/bounds/release_1.2.tcl; in run
-       ``power_recovery`` setup +12.6 ps, hold +6.2 ps, clock-pin slew 53.1 ps, insertion 339.5 ps, skew 58.2 ps
+       ``power_record`` setup +12.6 ps, hold +6.2 ps, clock-pin slew 53.1 ps, insertion 339.5 ps, skew 58.2 ps
        and lane margin 35.4 ps, all inside them

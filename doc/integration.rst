@@ -328,12 +328,12 @@ registers, shift-mode hold cells and RVT twins for cells with slack (eco/README.
 outline, floorplan, power grid and the placement of every release 1.1 cell but the 23 removed leaf drivers are kept,
 and the scan chains are release 1.1's, so the notes above for release 1.1 hold. What changes for the chip:
 
-- ``make power-views`` writes release 1.2's views into ``build/power/flow/views`` from the final database of run
-  ``power_recovery``, one session a mode and a corner as for the other releases. ``make power-views-check`` read them
-  back in that run with 0 failing items in each check: the hand-off constraints give the sign-off run's slack in a
-  fresh OpenSTA session (setup 12.63 ps and hold 25.10 ps in func, hold 18.70 ps in shift), the lane arcs of the SS,
-  TT and FF timing views agree with the lane table, and the abstract agrees with the pin plan. ``make
-  views-check-bad`` was not run on release 1.2's views.
+- ``make power-views`` writes release 1.2's views into ``build/power/flow/views`` from the final database, one session
+  a mode and a corner as for the other releases. In run ``power_record`` (and before it in run ``power_recovery``, on
+  the same DEF) ``make power-views-check`` read them back with 0 failing items in each check: the hand-off constraints
+  give the sign-off run's slack in a fresh OpenSTA session (setup 12.63 ps and hold 25.10 ps in func, hold 18.70 ps in
+  shift), the lane arcs of the SS, TT and FF timing views agree with the lane table, and the abstract agrees with the
+  pin plan. ``make views-check-bad`` was not run on release 1.2's views.
 - Timing at the ports: clk_core's port skew is 22.6 ps at SS, its insertion delay up to 339.5 ps at SS (rising edge,
   not derated), and the lane table's smallest margin 35.4 ps.
 - Workload power at TT is 73.85 mW against release 1.1's 75.42 mW, with SRAM power at the specification's estimate.

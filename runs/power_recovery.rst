@@ -365,8 +365,36 @@ drivers and the lighter leaves outweigh the new gates. What the RVT swaps give o
 database with its workload activity: every SDFHx1 flop as RVT takes 0.40 mW off, and every other LVT or SLVT cell off
 the clock network 0.24 mW more.
 
-Run of record: power_recovery
------------------------------
+Run of record: power_record
+---------------------------
+
+One ``make signoff-all`` in a clean clone of commit d47a942, with an empty build folder, beside the folder of the
+locked limits (so ``lock`` is compared). The same command at commit 4d941d1 stopped at once, since no rule made
+release 1.1's final netlist (``make[1]: *** No rule to make target 'build/monitor/flow/6_final.v', needed by
+'build/power/stamps/plan.sum'.  Stop.``); the run ``power_recovery`` below had built both releases by hand first.
+Commit d47a942 adds the two rules. The one command then built release 1.0's flow, release 1.1's ECO and release 1.2's
+stage, and judged all three. Release 1.0's final netlist and DEF, release 1.1's netlist, the 1.2 plan and release
+1.2's final netlist and DEF have the MD5 of those of run ``power_recovery``, so its tables below hold for this run.
+Times and verdicts are in the README (Release 1.2).
+
+- ``kermesite_pc_power``: ``SIGNOFF OPEN kermesite_pc_power (not signed off): 28 passed; open: goals``, the open item
+  being ``fail power_mw: 73.852 (at most 73.4)`` on the pending list; ``lock`` 2 of 2 passed; the 14 figures written
+  to runs/signoff.csv equal the rows of run ``power_recovery`` (the file was left unchanged).
+- ``kermesite_pc``: ``SIGNOFF PASS kermesite_pc: 29 passed``, ``lock`` 3 of 3 and ``record`` 16 of 16 passed (power
+  75.398 mW, setup 0.012825 ns, hold 0.004432 ns).
+- ``kermesite_pc_monitor``: ``SIGNOFF PASS kermesite_pc_monitor: 30 passed``, ``lock`` 2 of 2 and ``record`` 16 of 16
+  passed (power 75.416 mW, setup 0.012364 ns, hold 0.004337 ns), run after release 1.0's at ``-j 4``.
+- Own checks: ``make checks`` (release 1.0), ``make monitor-checks`` (release 1.1) and ``make power-checks`` (release
+  1.2) each end with 0 failing items in every script; on release 1.2 ``PASS insertion_SS 339.5 ps``, ``PASS skew_SS
+  58.2 ps``, ``PASS margin ... 35.4 ps``, ``PASS slvt_share 5.72%``.
+- ``make power-views`` (214 s) and ``make power-views-check`` (150 s) on release 1.2's database: 0 failing items in the
+  constraints, Liberty and abstract checks.
+- ``signoff run --release`` of ``kermesite_pc_power`` on the same database, started when the sign-off run ended (``-j
+  6``, 45 minutes): ``SIGNOFF FAIL kermesite_pc_power (not signed off): 29 passed; failed: goals``, the only failure
+  being the open power goal, which the release run does not allow; ``lock`` 2 of 2, ``record`` 16 of 16.
+
+Earlier run: power_recovery
+---------------------------
 
 ``make signoff-all`` in a clean clone of commit 4b819fa, with an empty build folder, beside the folder of the locked
 limits (so ``lock`` is compared). Releases 1.0 and 1.1 were built in the same clone at 317ba19, whose files for those

@@ -167,21 +167,20 @@ clock gates for them at the netlist level, each with an enable that eco/gate_ena
 the flops' hold condition (84 gates for 1,178 flops, in groups of six or more), mends shift-mode hold at the register
 pins within their functional setup slack, and gives cells with slack their RVT twin (7,744 cells).
 
-**Release 1.2 is not signed off: its power goal is open.** Run `power_recovery` (runs/power_recovery.rst) is `make
-signoff-all` in one clean clone of commit 4b819fa with an empty build folder, placed beside the folder of the locked
-limits. The clone built release 1.0 (`make gds`) and release 1.1 (`make monitor-gds`) at commit 317ba19,
-whose files for those stages are the same at 4b819fa, and `make signoff-all` at 4b819fa found both current by their
-content stamps and went on from the release 1.2 plan. Release 1.2's configuration gave SIGNOFF OPEN, 28 passed, with
-`lock` passed and one open item, the power goal on the pending list; its figures are recorded in runs/signoff.csv
-(`--record`). Release 1.0's gave SIGNOFF PASS, 29 passed, `lock` and `record` included, with every figure of the
-release 1.0 table above unchanged. Release 1.1's run was stopped by the kernel when the machine ran out of memory
-(below); run again by hand in the same clone at the same commit, it gave SIGNOFF PASS, 30 passed, `lock` and `record` (16 of 16)
-included, with every figure of run `eco_monitor`. The project's own checks pass on all three
-databases, and those of releases 1.0 and 1.1 read the figures of their tables above. `make power-views` wrote release
-1.2's hand-off views from the same database and `make power-views-check` read them back with 0 failing items
-(doc/integration.rst, Release 1.2).
+**Release 1.2 is not signed off: its power goal is open.** Its run of record `power_record` (runs/power_recovery.rst)
+is one `make signoff-all` in a clean clone of commit d47a942 with an empty build folder, placed beside the folder of the
+locked limits. That one command built release 1.0's flow, release 1.1's ECO and release 1.2's stage, ran the sign-off
+command on the three configurations and the project's own checks on the three databases. Release 1.2's configuration
+gave SIGNOFF OPEN, 28 passed, with `lock` passed and one open item, the power goal on the pending list; its figures are
+recorded in runs/signoff.csv (`--record`). Release 1.0's gave SIGNOFF PASS, 29 passed, and release 1.1's SIGNOFF PASS,
+30 passed, each with `lock` and `record` (16 of 16) passed, so the figures recorded for them in runs/signoff.csv were
+measured again unchanged. The own checks pass on all three databases, and those of releases 1.0 and 1.1 read the
+figures of their tables above. `make power-views` wrote release 1.2's
+hand-off views from the same database and `make power-views-check` read them back with 0 failing items
+(doc/integration.rst, Release 1.2). The three final netlists and DEFs equal those of the earlier run
+`power_recovery` (commit 4b819fa, same MD5), whose figures were the same.
 
-| Target | Limit or goal | Release 1.2 (`power_recovery`) | Release 1.1 (`eco_monitor`) |
+| Target | Limit or goal | Release 1.2 (`power_record`) | Release 1.1 (`eco_monitor`) |
 |---|---|---|---|
 | Workload power at TT (goal) | at most 73.4 mW | **73.852 mW, open** | 75.416 mW |
 | Logic power: clock network, registers, combinational | (reported) | 5.615, 6.482, 6.140 mW | 5.823, 7.764, 6.214 mW |
@@ -212,8 +211,9 @@ gave 0.11 mW. Release 1.2 goes out from this database with that row open.
 
 ![Release 1.2: the stage's cells marked in red on the final layout](doc/images/layout_power_1.2.png)
 
-The picture shows the final database of run `power_recovery`, with every cell that the stage added (gates, enable
-cells, repair and shift-mode hold cells) drawn as a red 4 um square (`make power-image`).
+The picture shows the final database of run `power_recovery`, whose DEF is that of run `power_record` (same MD5),
+with every cell that the stage added (gates, enable cells, repair and shift-mode hold cells) drawn as a red 4 um square
+(`make power-image`).
 
 Open and weak points of release 1.2:
 
@@ -222,35 +222,39 @@ Open and weak points of release 1.2:
   35 ps).
 - The shift-mode hold step takes a cell only where twice the hold that it adds fits in the pin's functional setup
   slack; the factor is an estimate of the slow corner's delay, and the sign-off run's setup check judges the result.
-- `signoff run --release` of release 1.2's configuration on the same database (in the clone of record, 42 minutes at
-  `-j 6`) gave SIGNOFF FAIL, 29 passed, `record` 16 of 16 against the rows just written: the release run allows
-  nothing open, and its only failure is the open power goal (`fail power_mw: 73.852 (at most 73.4)`).
-- The 1.0 flow and the 1.1 ECO of the clone were built at commit 317ba19, whose files for those stages are the same
-  at 4b819fa; `make signoff-all` at 4b819fa found them current by their content stamps and went on from the 1.2 plan.
+- `signoff run --release` of release 1.2's configuration on the same database, in the clone of record, gave SIGNOFF
+  FAIL, 29 passed, `lock` 2 of 2 and `record` 16 of 16 against the rows just written (45 minutes at `-j 6`): the
+  release run allows nothing open, and its only failure is the open power goal (`fail power_mw: 73.852 (at most
+  73.4)`).
 
-The times of run `power_recovery` (clock times UTC on 2026-12-26), on 15 cores with 47 GB of memory:
+The times of run `power_record` (clock times UTC on 2026-12-26), on 15 cores with 47 GB of memory, from the stamps of
+its logs and outputs. At most 8 + 4 threads ran together while the stage ran, and two sign-off runs at most were live
+at any time. Memory in use read 30 GB at 22:11 with the release 1.1 and 1.2 sign-off runs live (one reading; no peak
+was logged).
 
 | Step | Threads | Time | Clock time |
 |---|---|---|---|
-| release 1.0 flow to its final database and GDS (`make gds`, commit 317ba19, beside the release 1.2 trials) | 8 | 68 min | 12:37 to 13:45 |
-| release 1.1 ECO: copy, synthesis, cone patch, stages, GDS (`make monitor-gds`, beside the trials) | 8 | 44 min | 13:45 to 14:29 |
-| `make signoff-all` at 4b819fa: both releases found current, release 1.2 plan | 1 | 3 min | 15:26 to 15:29 |
-| release 1.2 stage: gates and routing 15, extraction 1, repair 13, slack table 1, shift-mode hold 16, swaps 4, finish and GDS 2 min | 8 | 51 min | 15:29 to 16:21 |
-| release 1.0 sign-off run, `-j 3` | 3 | 60 min | 15:29 to 16:29 |
-| release 1.1 sign-off run, `-j 3`: stopped by the kernel's out-of-memory killer | 3 | 5 min | 15:29 to 15:34 |
-| own checks of releases 1.0 and 1.1 | 1 | 21 min | 16:29 to 16:50 |
-| release 1.2 sign-off run, `-j 7`, with `--record` | 7 | 47 min | 16:21 to 17:08 |
-| own checks of release 1.2 | 1 | 11 min | 17:08 to 17:19 |
-| release 1.1 sign-off run again, by hand, `-j 4`, beside the 1.2 release run and views | 4 | 54 min | 17:00 to 17:54 |
-| release 1.2 views and their check (`make power-views`, `make power-views-check`) | 1 | 7 min | 17:19 to 17:26 |
-| release 1.2 release run (`signoff run --release`, `-j 6`) | 6 | 42 min | 17:19 to 18:01 |
+| `make signoff` (in the background of `make signoff-all`): release 1.1's sources copied and synthesized | 1 | 3 min | 18:59 to 19:02 |
+| release 1.0 flow, synthesis to final database | 8 | 82 min | 19:02 to 20:24 |
+| release 1.1 ECO: cone patch 8, patch stage 16, extraction, repair and finish 17 min | 8 | 41 min | 20:24 to 21:05 |
+| release 1.2 plan (eco/gate_enables.py) | 1 | 5 min | 21:05 to 21:10 |
+| release 1.2 stage: gates and routing 16, extraction 1, repair 11, slack table 1, shift-mode hold 17, swaps 4, finish and GDS 2 min | 8 | 52 min | 21:10 to 22:02 |
+| `make signoff-releases`, started on the plan: release 1.0 and 1.1 GDS | 1 | 1 min | 21:10 to 21:11 |
+| release 1.0 sign-off run, `-j 4` | 4 | 44 min | 21:11 to 21:55 |
+| release 1.1 sign-off run, `-j 4` | 4 | 47 min | 21:55 to 22:43 |
+| own checks of releases 1.0 and 1.1 | 1 | 21 min | 22:43 to 23:04 |
+| release 1.2 sign-off run, `-j 7`, with `--record` | 7 | 43 min | 22:02 to 22:45 |
+| own checks of release 1.2 | 1 | 11 min | 22:45 to 22:56 |
+| release 1.2 release run (`signoff run --release`, `-j 6`), started when its sign-off run ended | 6 | 45 min | 22:45 to 23:30 |
+| release 1.2 views and their check (`make power-views`, `make power-views-check`), after `make signoff-all` | 1 | 6 min | 23:04 to 23:10 |
 
-`make signoff-all` took 113 minutes. At 15:34 the stage's router (19 GB at its peak in the trials) and the two release
-sign-off runs together used up the 47 GB, and the kernel stopped release 1.1's run (`Out of memory: Killed process
-29137 (python3) total-vm:18619040kB, anon-rss:14467480kB`). `make signoff-releases` now runs the two release
-configurations one after the other at `-j 4`, so that no more than two sign-off runs are live at once; that order has
-not yet been run whole. The `tail` lines at the end of both targets used a form that this machine's `tail` refuses with
-several files, which is mended.
+`make signoff-all` took 245 minutes (14,672 s) from the empty build folder and ended with status 0. The earlier run
+`power_recovery` (commit 4b819fa) had run the two release configurations side by side at `-j 3` beside the stage; at
+15:34 the stage's router (19 GB at its peak) and the two release runs used up the 47 GB and the kernel stopped release
+1.1's run (`Out of memory: Killed process 29137 (python3) total-vm:18619040kB, anon-rss:14467480kB`), so `make
+signoff-releases` runs them one after the other. The sub-make of the own checks on release 1.1's database prints make's
+warnings of an overridden recipe for `build/monitor/flow/6_final.odb`, `.v` and `.gds` (the checks pass the 1.1 folder
+as `FLOW_BUILD`, so two rules name one file); the checks build nothing there.
 
 ## Layout of the repository
 
