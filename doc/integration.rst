@@ -333,7 +333,8 @@ and the scan chains are release 1.1's, so the notes above for release 1.1 hold. 
   the same DEF) ``make power-views-check`` read them back with 0 failing items in each check: the hand-off constraints
   give the sign-off run's slack in a fresh OpenSTA session (setup 12.63 ps and hold 25.10 ps in func, hold 18.70 ps in
   shift), the lane arcs of the SS, TT and FF timing views agree with the lane table, and the abstract agrees with the
-  pin plan. ``make views-check-bad`` was not run on release 1.2's views.
+  pin plan. ``make views-check-bad`` on release 1.2's views (``FLOW_BUILD=build/power/flow``, with its sign-off
+  report) in the clone of run ``power_record``: each of the three checks failed on its bad input, as it should (54 s).
 - Timing at the ports: clk_core's port skew is 22.6 ps at SS, its insertion delay up to 339.5 ps at SS (rising edge,
   not derated), and the lane table's smallest margin 35.4 ps.
 - Workload power at TT is 73.85 mW against release 1.1's 75.42 mW, with SRAM power at the specification's estimate.
