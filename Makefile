@@ -144,8 +144,7 @@ $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sum
 	$(LAYOUT_IMAGE) -rd in_file=$(FLOW_BUILD)/reports/layout_final.txt -rd out_file=$(FLOW_BUILD)/reports/layout_final.png
 	@grep -A30 "^# final:" $(LOGS)/14_final.log | head -24
 
-# The final netlist is written beside the final database and has no rule of its own: without this one (and release
-# 1.1's below), make in an empty build folder finds no way to the netlist that the 1.1 patch reads.
+# The final netlist is written beside the final database and has no rule of its own; this one lets a target name it.
 $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 	@test -f $@
 
@@ -234,218 +233,30 @@ views-check-bad:
 	$(call view_case,CHECK_DIR=$(VIEW_CHECK_DIR)/cases CHECK_CASE=tests/checks/cases/lef_lanes_swapped.tcl \
 		tclsh tests/checks/views_lef.tcl $(VIEW_DIR)/kermesite_pc.lef,lane_pins,views_lef)
 
-# RELEASE 1.1: MONITOR BIT
-# The ECO leaves release 1.0's RTL, scripts and database as they are. Its patch applies to a copy of the sources in
-# build/monitor/src, whose generator writes the two cases that the patch changes. The copy is synthesized with the
-# release's script, the changed cones are copied into release 1.0's final database, and the routed result is written
-# under build/monitor/flow with its own GDS. Stages rerun on content, as above.
-MONITOR := build/monitor
-MONITOR_FLOW := $(MONITOR)/flow
-MONITOR_STAMPS := $(MONITOR)/stamps
-MONITOR_COPIED := rtl tb model tests/cases tests/models tests/model tests/unit
-MONITOR_INPUTS := $(shell find $(MONITOR_COPIED) -type f -not -name '*.pyc' 2>/dev/null | sort)
-MONITOR_LIBERTY = $(wildcard $(FLOW_BUILD)/lib/asap7sc7p5t_*_SS.lib) $(wildcard $(FLOW_BUILD)/lib/fake*.lib)
-MONITOR_ENV := FLOW_BUILD=$(MONITOR_FLOW) ECO_START=$(FLOW_BUILD)/6_final.odb \
-	ECO_PATCH=$(MONITOR)/patch/patch.json ECO_START_CHAINS=$(FLOW_BUILD)/reports/scan_chains
+# EARLIER RELEASES
+# Releases 1.0, 1.1 and 1.2 are rebuilt from their commit of record, d47a942, which holds release 1.0's flow, release
+# 1.1's patch and ECO stages, and release 1.2's power stage. The commit is extracted into build/releases/d47a942 and
+# its own make runs there, with its own build folder inside. The locked limits are not found from that folder, so the
+# sign-off command reports their lock item as not applicable there. releases-synth runs the extracted make only as far
+# as release 1.0's synthesis and prints the netlist's MD5, to be compared with a full rebuild.
+RELEASES_COMMIT := d47a942
+RELEASES_DIR := build/releases/$(RELEASES_COMMIT)
 
-.PHONY: monitor-src monitor-synth monitor-patch monitor monitor-gds monitor-checks monitor-image monitor-views \
-	monitor-views-check
+.PHONY: releases releases-src releases-synth
 
-monitor-src: $(MONITOR)/src/done
-monitor-synth: $(MONITOR)/synth/1_synth.v
-monitor-patch: $(MONITOR)/patch/patch.json
-monitor: $(MONITOR_FLOW)/6_final.odb
-monitor-gds: $(MONITOR_FLOW)/6_final.gds
-
-$(MONITOR_STAMPS)/src.sum: eco/monitor.patch $(MONITOR_INPUTS) FORCE
-	$(content_stamp)
-$(MONITOR)/src/done: $(MONITOR_STAMPS)/src.sum
-	rm -rf $(MONITOR)/src
-	mkdir -p $(MONITOR)/src
-	tar cf - $(MONITOR_COPIED) | tar xf - -C $(MONITOR)/src
-	patch -s -p1 -d $(MONITOR)/src < eco/monitor.patch
-	cd $(MONITOR)/src && python3 model/make_cases.py malformed monitor > ../cases.log 2>&1 || (tail -20 ../cases.log; false)
+releases-src: $(RELEASES_DIR)/.extracted
+$(RELEASES_DIR)/.extracted:
+	rm -rf $(RELEASES_DIR)
+	mkdir -p $(RELEASES_DIR)
+	git archive $(RELEASES_COMMIT) | tar xf - -C $(RELEASES_DIR)
 	touch $@
 
-$(MONITOR_STAMPS)/synth.sum: $(MONITOR)/src/done eco/design.json flow/synth.tcl flow/config.tcl flow/clock_gate_map.v \
-		$(FLOW_BUILD)/lib/libraries.done FORCE
-	@mkdir -p $(@D)
-	@md5sum eco/design.json flow/synth.tcl flow/config.tcl flow/clock_gate_map.v $(shell find $(MONITOR)/src/rtl -type f 2>/dev/null | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(MONITOR)/synth/1_synth.v: $(MONITOR_STAMPS)/synth.sum
-	@mkdir -p $(MONITOR)/synth/reports
-	ln -sfn $(abspath $(FLOW_BUILD)/lib) $(MONITOR)/synth/lib
-	DESIGN_JSON=eco/design.json FLOW_BUILD=$(MONITOR)/synth TMPDIR=/tmp TERM=xterm $(YOSYS) -c flow/synth.tcl \
-		> $(MONITOR)/synth/synth.log 2>&1 || (tail -20 $(MONITOR)/synth/synth.log; false)
-	@grep -E "cells$$|Chip area" $(MONITOR)/synth/reports/synth_stat.txt
+releases: $(RELEASES_DIR)/.extracted
+	$(MAKE) -C $(RELEASES_DIR) signoff-all
 
-$(MONITOR_STAMPS)/patch.sum: $(MONITOR)/synth/1_synth.v $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/6_final.v eco/cone_patch.py FORCE
-	$(content_stamp)
-$(MONITOR)/patch/patch.json: $(MONITOR_STAMPS)/patch.sum
-	@mkdir -p $(MONITOR)/patch
-	TMPDIR=/tmp TERM=xterm python3 eco/cone_patch.py $(FLOW_BUILD)/1_synth.v $(MONITOR)/synth/1_synth.v \
-		$(FLOW_BUILD)/6_final.v $@ --folder $(MONITOR)/patch --liberty $(MONITOR_LIBERTY) \
-		> $(MONITOR)/patch/patch.log 2>&1 || (tail -20 $(MONITOR)/patch/patch.log; false)
-	@grep -v "^patch: \(new\|changed\) " $(MONITOR)/patch/patch.log | tail -4
-
-$(MONITOR_STAMPS)/eco.sum: $(MONITOR)/patch/patch.json $(FLOW_BUILD)/6_final.odb $(FLOW_SDC) $(FLOW_CONFIG) \
-		flow/corners.tcl flow/report_stage.tcl eco/patch.tcl FORCE
-	$(content_stamp)
-$(MONITOR_FLOW)/2_route.odb: $(MONITOR_STAMPS)/eco.sum
-	@mkdir -p $(MONITOR_FLOW)/logs
-	ln -sfn $(abspath $(FLOW_BUILD)/lib) $(MONITOR_FLOW)/lib
-	$(MONITOR_ENV) $(OPENROAD) eco/patch.tcl > $(MONITOR_FLOW)/logs/1_patch.log 2>&1 || \
-		(tail -20 $(MONITOR_FLOW)/logs/1_patch.log; false)
-	@grep "^eco:" $(MONITOR_FLOW)/logs/1_patch.log | tail -6
-
-$(MONITOR_STAMPS)/repair.sum: $(MONITOR_FLOW)/2_route.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
-		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl FORCE
-	$(content_stamp)
-$(MONITOR_FLOW)/3_repair.odb: $(MONITOR_STAMPS)/repair.sum
-	$(MONITOR_ENV) $(OPENROAD) eco/extract.tcl > $(MONITOR_FLOW)/logs/2_extract.log 2>&1 || \
-		(tail -20 $(MONITOR_FLOW)/logs/2_extract.log; false)
-	$(MONITOR_ENV) $(OPENROAD) eco/repair.tcl > $(MONITOR_FLOW)/logs/2_repair.log 2>&1 || \
-		(tail -20 $(MONITOR_FLOW)/logs/2_repair.log; false)
-	@grep "^eco:" $(MONITOR_FLOW)/logs/2_repair.log | tail -3
-
-$(MONITOR_STAMPS)/final.sum: $(MONITOR_FLOW)/3_repair.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
-		flow/report_stage.tcl eco/finish.tcl FORCE
-	$(content_stamp)
-$(MONITOR_FLOW)/6_final.odb: $(MONITOR_STAMPS)/final.sum
-	$(MONITOR_ENV) $(OPENROAD) eco/finish.tcl > $(MONITOR_FLOW)/logs/3_final.log 2>&1 || \
-		(tail -20 $(MONITOR_FLOW)/logs/3_final.log; false)
-	$(LAYOUT_IMAGE) -rd in_file=$(MONITOR_FLOW)/reports/layout_final.txt -rd out_file=$(MONITOR_FLOW)/reports/layout_final.png
-	@grep -A30 "^# final:" $(MONITOR_FLOW)/logs/3_final.log | head -24
-
-# Release 1.1's final netlist, which the 1.2 plan reads, is written beside its final database.
-$(MONITOR_FLOW)/6_final.v: $(MONITOR_FLOW)/6_final.odb
-	@test -f $@
-
-$(MONITOR_FLOW)/6_final.gds: $(MONITOR_FLOW)/6_final.odb flow/stream_gds.py
-	klayout -zz -rd design_name=kermesite_pc -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd in_def=$(MONITOR_FLOW)/6_final.def -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
-		-rd out_file=$@ -r flow/stream_gds.py > $(MONITOR_FLOW)/logs/4_gds.log 2>&1 || \
-		(tail -20 $(MONITOR_FLOW)/logs/4_gds.log; false)
-	@grep "^stream:" $(MONITOR_FLOW)/logs/4_gds.log
-
-# The ECO's cells marked on release 1.1's layout.
-monitor-image: $(MONITOR_FLOW)/6_final.odb eco/image_dump.tcl
-	FLOW_BUILD=$(MONITOR_FLOW) $(OPENROAD) eco/image_dump.tcl > $(MONITOR_FLOW)/logs/image.log 2>&1 || \
-		(tail -20 $(MONITOR_FLOW)/logs/image.log; false)
-	$(LAYOUT_IMAGE) -rd in_file=$(MONITOR_FLOW)/reports/layout_eco.txt -rd out_file=$(MONITOR_FLOW)/reports/layout_eco.png
-
-# Release 1.1's hand-off views, and their checks against its own sign-off run.
-monitor-views: $(MONITOR_FLOW)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	$(call write_views,$(MONITOR_FLOW))
-
-monitor-views-check:
-	$(MAKE) --no-print-directory views-check FLOW_BUILD=$(MONITOR_FLOW) \
-		SIGNOFF_REPORT=build/signoff/kermesite_pc_monitor/report.json
-
-# The project's own checks on the ECO's database, with their logs in build/checks_monitor. The starting utilization
-# is a property of the floorplan, which the ECO takes unchanged from release 1.0, so it is judged there only.
-monitor-checks:
-	CHECK_DIR=build/checks_monitor $(MAKE) --no-print-directory checks FLOW_BUILD=$(MONITOR_FLOW) \
-		CHECKS_DIR=build/checks_monitor CHECK_TARGETS="check-clock-tree check-threshold-share check-lane-table \
-		check-scan-shift check-shift-capture"
-
-# RELEASE 1.2: POWER RECOVERY
-# A stage on release 1.1's final database: clock gates for registers that hold on ungated leaves, found and proved
-# from release 1.1's netlist, and logic cells with slack stepped down. Repair and finish are release 1.1's scripts on
-# the new folder. Stages rerun on content, as above.
-POWER := build/power
-POWER_FLOW := $(POWER)/flow
-POWER_STAMPS := $(POWER)/stamps
-POWER_ENV := FLOW_BUILD=$(POWER_FLOW) ECO_START=$(MONITOR_FLOW)/6_final.odb ECO_GATES=$(POWER)/plan/gates.json \
-	ECO_HOLD_MARGIN=6
-
-.PHONY: power-plan power power-gds power-frozen power-checks power-image power-views power-views-check
-
-power-plan: $(POWER)/plan/gates.json
-power: $(POWER_FLOW)/6_final.odb
-power-gds: $(POWER_FLOW)/6_final.gds
-
-$(POWER_STAMPS)/plan.sum: $(MONITOR_FLOW)/6_final.v eco/gate_enables.py eco/cone_patch.py FORCE
-	$(content_stamp)
-$(POWER)/plan/gates.json: $(POWER_STAMPS)/plan.sum
-	@mkdir -p $(POWER)/plan
-	python3 eco/gate_enables.py $(MONITOR_FLOW)/6_final.v $@ --minimum 6 --liberty $(MONITOR_LIBERTY) \
-		> $(POWER)/plan/plan.log 2>&1 || (tail -20 $(POWER)/plan/plan.log; false)
-	@tail -1 $(POWER)/plan/plan.log
-
-$(POWER_STAMPS)/eco.sum: $(POWER)/plan/gates.json $(MONITOR_FLOW)/6_final.odb $(FLOW_SDC) $(FLOW_CONFIG) \
-		flow/corners.tcl eco/power.tcl eco/route_near.tcl FORCE
-	$(content_stamp)
-$(POWER_FLOW)/2_route.odb: $(POWER_STAMPS)/eco.sum
-	@mkdir -p $(POWER_FLOW)/logs $(POWER_FLOW)/reports
-	ln -sfn $(abspath $(FLOW_BUILD)/lib) $(POWER_FLOW)/lib
-	rm -rf $(POWER_FLOW)/reports/scan_chains
-	cp -r $(MONITOR_FLOW)/reports/scan_chains $(POWER_FLOW)/reports/scan_chains
-	$(POWER_ENV) $(OPENROAD) eco/power.tcl > $(POWER_FLOW)/logs/1_power.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/1_power.log; false)
-	@grep "^eco: [0-9]" $(POWER_FLOW)/logs/1_power.log | tail -5
-
-$(POWER_STAMPS)/repair.sum: $(POWER_FLOW)/2_route.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
-		flow/report_stage.tcl eco/extract.tcl eco/repair.tcl eco/func_slack.tcl eco/shift_hold.tcl eco/swap.tcl \
-		eco/route_near.tcl constraints/shift.sdc FORCE
-	$(content_stamp)
-$(POWER_FLOW)/3_repair.odb: $(POWER_STAMPS)/repair.sum
-	$(POWER_ENV) $(OPENROAD) eco/extract.tcl > $(POWER_FLOW)/logs/2_extract.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/2_extract.log; false)
-	$(POWER_ENV) $(OPENROAD) eco/repair.tcl > $(POWER_FLOW)/logs/2_repair.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/2_repair.log; false)
-	@grep "^eco:" $(POWER_FLOW)/logs/2_repair.log | tail -3
-	cp $(POWER_FLOW)/3_repair.odb $(POWER_FLOW)/3_release11_repair.odb
-	$(POWER_ENV) $(OPENROAD) eco/func_slack.tcl > $(POWER_FLOW)/logs/2_func_slack.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/2_func_slack.log; false)
-	$(POWER_ENV) $(OPENROAD) eco/shift_hold.tcl > $(POWER_FLOW)/logs/2_shift_hold.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/2_shift_hold.log; false)
-	@grep "^eco:" $(POWER_FLOW)/logs/2_shift_hold.log | tail -8
-	$(POWER_ENV) $(OPENROAD) eco/swap.tcl > $(POWER_FLOW)/logs/2_swap.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/2_swap.log; false)
-	@grep "^eco:" $(POWER_FLOW)/logs/2_swap.log | tail -1
-
-$(POWER_STAMPS)/final.sum: $(POWER_FLOW)/3_repair.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl \
-		flow/report_stage.tcl eco/finish.tcl FORCE
-	$(content_stamp)
-$(POWER_FLOW)/6_final.odb: $(POWER_STAMPS)/final.sum
-	$(POWER_ENV) $(OPENROAD) eco/finish.tcl > $(POWER_FLOW)/logs/3_final.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/3_final.log; false)
-	$(LAYOUT_IMAGE) -rd in_file=$(POWER_FLOW)/reports/layout_final.txt -rd out_file=$(POWER_FLOW)/reports/layout_final.png
-	@grep -A30 "^# final:" $(POWER_FLOW)/logs/3_final.log | head -24
-
-$(POWER_FLOW)/6_final.gds: $(POWER_FLOW)/6_final.odb flow/stream_gds.py
-	klayout -zz -rd design_name=kermesite_pc -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd in_def=$(POWER_FLOW)/6_final.def -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
-		-rd out_file=$@ -r flow/stream_gds.py > $(POWER_FLOW)/logs/4_gds.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/4_gds.log; false)
-	@grep "^stream:" $(POWER_FLOW)/logs/4_gds.log
-
-# The [frozen] table of release 1.2's configuration follows the plan and the stage's removed cells; it is committed,
-# and this target writes it again after the stage has run.
-power-frozen: $(POWER_FLOW)/2_route.odb eco/frozen_except.py
-	python3 eco/frozen_except.py $(POWER)/plan/gates.json $(POWER_FLOW)/reports/eco_patch_removed.txt \
-		signoff/kermesite_pc_power.frozen.toml
-
-# The stage's cells marked on release 1.2's layout.
-power-image: $(POWER_FLOW)/6_final.odb eco/image_dump.tcl
-	FLOW_BUILD=$(POWER_FLOW) $(OPENROAD) eco/image_dump.tcl > $(POWER_FLOW)/logs/image.log 2>&1 || \
-		(tail -20 $(POWER_FLOW)/logs/image.log; false)
-	$(LAYOUT_IMAGE) -rd in_file=$(POWER_FLOW)/reports/layout_eco.txt -rd out_file=$(POWER_FLOW)/reports/layout_eco.png
-
-# Release 1.2's hand-off views, and their checks against its own sign-off run.
-power-views: $(POWER_FLOW)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	$(call write_views,$(POWER_FLOW))
-
-power-views-check:
-	$(MAKE) --no-print-directory views-check FLOW_BUILD=$(POWER_FLOW) \
-		SIGNOFF_REPORT=build/signoff/kermesite_pc_power/report.json
-
-# The project's own checks on release 1.2's database, with the bounds that keep release 1.1's margins.
-power-checks:
-	CHECK_DIR=build/checks_power CHECK_BOUNDS=tests/checks/bounds/release_1.2.tcl $(MAKE) --no-print-directory \
-		checks FLOW_BUILD=$(POWER_FLOW) CHECKS_DIR=build/checks_power CHECK_TARGETS="check-clock-tree \
-		check-threshold-share check-lane-table check-scan-shift check-shift-capture"
+releases-synth: $(RELEASES_DIR)/.extracted
+	$(MAKE) -C $(RELEASES_DIR) synth
+	cd $(RELEASES_DIR) && md5sum build/flow/1_synth.v
 
 # IR BUMPS
 signoff/bumps.toml: $(FLOW_BUILD)/6_power.odb flow/bumps.tcl
@@ -460,54 +271,19 @@ include $(CHECKS_MK)
 endif
 include eco/power_report.mk
 
-# make signoff builds releases 1.0, 1.1 and 1.2 in turn, judges release 1.2 and runs the project's own checks on its
-# database. make signoff-releases judges releases 1.0 and 1.1 one after the other and then runs their own checks.
-# Started once make signoff has begun the 1.2 stage (build/power/plan/gates.json written), it finds both databases
-# built and adds only their GDS, so the two targets share no target. Thread counts are pinned so that both together
-# stay within 15. Memory binds too: in run power_recovery the two release runs side by side (-j 3 each) beside the
-# stage's router (19 GB at its peak) ran the machine's 47 GB out, and the kernel stopped release 1.1's run; one
-# release run at a time beside the stage, and two sign-off runs at most at any time, leave room.
-SIGNOFF_THREADS ?= 7
-RELEASE_SIGNOFF_THREADS ?= 4
-SIGNOFF_FLAGS ?= -j $(SIGNOFF_THREADS)
-RELEASE_SIGNOFF_FLAGS ?= -j $(RELEASE_SIGNOFF_THREADS)
+# make signoff builds release 2.0 to GDS, runs the sign-off command on its configuration and then the project's own
+# checks on the same database. SIGNOFF_FLAGS passes --record or --release (one at a time: the command refuses both).
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-releases
-
-signoff: $(POWER_FLOW)/6_final.gds signoff/bumps.toml
+signoff: $(FLOW_BUILD)/6_final.gds signoff/bumps.toml
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/kermesite_pc_power.toml $(SIGNOFF_FLAGS) > build/signoff/release_1.2.log 2>&1 || status=1; \
-	tail -1 build/signoff/release_1.2.log; \
-	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) power-checks || status=1; \
+	signoff run signoff/kermesite_pc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/kermesite_pc.log 2>&1 \
+		|| status=1; \
+	tail -1 build/signoff/kermesite_pc.log; \
+	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) checks || status=1; \
 	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
-	exit $$status
-
-signoff-releases: signoff/bumps.toml $(FLOW_BUILD)/6_final.gds $(MONITOR_FLOW)/6_final.gds
-	@mkdir -p build/signoff
-	status=0; \
-	signoff run signoff/kermesite_pc.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.0.log 2>&1 || status=1; \
-	signoff run signoff/kermesite_pc_monitor.toml $(RELEASE_SIGNOFF_FLAGS) > build/signoff/release_1.1.log 2>&1 || \
-		status=1; \
-	tail -n 1 build/signoff/release_1.0.log build/signoff/release_1.1.log; \
-	if [ -n "$(CHECKS_MK)" ]; then $(MAKE) checks || status=1; $(MAKE) monitor-checks || status=1; \
-	else echo "signoff: tests/checks/checks.mk is missing, the project's own checks did not run"; status=1; fi; \
-	exit $$status
-
-# RUN OF RECORD
-# Both sign-off targets from one commit: make signoff in the background, and make signoff-releases as soon as the 1.2
-# stage has begun, so that releases 1.0 and 1.1 are judged beside it (at most 7 + 4 threads, or 8 + 4 while the stage
-# runs). Release 1.2's figures are written to
-# runs/signoff.csv (--record); those of 1.0 and 1.1 are compared with their rows there.
-.PHONY: signoff-all
-signoff-all:
-	@mkdir -p build/signoff
-	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="-j $(SIGNOFF_THREADS) --record" > build/signoff/make_signoff.log 2>&1 & main=$$!; \
-	while [ ! -f $(POWER)/plan/gates.json ] && kill -0 $$main 2>/dev/null; do sleep 30; done; \
-	$(MAKE) signoff-releases > build/signoff/make_signoff_releases.log 2>&1 || status=1; \
-	wait $$main || status=1; \
-	tail -n 4 build/signoff/make_signoff.log build/signoff/make_signoff_releases.log; \
 	exit $$status
 
 # CI

@@ -102,7 +102,7 @@
       "+test=lock_loss",
       "+test=lane_reset",
       "+test=replica_in_use",
-      "+test=malformed",
+      "+test=malformed +next=monitor",
       "+test=sweep_lengths",
       "+test=overlap +ready=random +seed=3",
       "+test=stall",

@@ -1,8 +1,8 @@
 # POWER REPORT
 # Slack per instance at SS, TT and FF in both modes, then the report of the sign-off run's power. Override
 # POWER_SIGNOFF and REPORT_FLOW for another release's run and database.
-POWER_SIGNOFF ?= build/signoff/kermesite_pc_monitor
-REPORT_FLOW ?= build/monitor/flow
+POWER_SIGNOFF ?= build/signoff/kermesite_pc
+REPORT_FLOW ?= build/flow
 POWER_REPORT_DIR ?= build/power_report
 
 .PHONY: power-report

@@ -128,7 +128,7 @@ class ChannelHistory:
 
 
 def replica_product(spectrum_re, spectrum_im, replica_re, replica_im, mask):
-    """Blanked spectrum times replica, conjugated: the inverse pass's FFT input."""
+    """Spectrum with the masked sub-bands zeroed, times replica, conjugated: the inverse pass's FFT input."""
     keep = np.repeat(np.logical_not(np.asarray(mask, dtype=bool)), SUBBAND_BINS)
     s_re = np.where(keep, spectrum_re, 0)
     s_im = np.where(keep, spectrum_im, 0)
@@ -150,13 +150,18 @@ def result_words(inverse_re, inverse_im):
     return words
 
 
-def compress_segment(samples_i, samples_q, replica_re, replica_im, history, segment, threshold):
-    """One segment through the whole datapath: returns the 512 result words and the blank flag."""
+def compress_segment(samples_i, samples_q, replica_re, replica_im, history, segment, threshold, monitor=False):
+    """One segment through the whole datapath: returns the 512 result words and the blank flag.
+
+    With monitor set the detector and its history work as usual, but no bin is zeroed, so the flag means that the
+    segment would have been blanked.
+    """
     forward_re, forward_im = fft_fixed(samples_i, samples_q)
     spectrum_re, spectrum_im = spectrum_store(forward_re, forward_im)
     levels = [log_power(power) for power in subband_powers(spectrum_re, spectrum_im)]
     mask = history.detect(segment, levels, threshold)
-    input_re, input_im = replica_product(spectrum_re, spectrum_im, replica_re, replica_im, mask)
+    zeroed = [False] * SUBBANDS if monitor else mask
+    input_re, input_im = replica_product(spectrum_re, spectrum_im, replica_re, replica_im, zeroed)
     inverse_re, inverse_im = fft_fixed(input_re, input_im)
     return result_words(inverse_re, inverse_im), any(mask)
 
@@ -170,7 +175,7 @@ def signed16(value):
 class PacketParser:
     """Header decoding and packet framing of the control stream, one word at a time.
 
-    feed() returns a list of actions: ("descriptor", fields), ("threshold", channel, value),
+    feed() returns a list of actions: ("descriptor", fields), ("threshold", channel, value, monitor),
     ("load_header", hop), ("load_bin", hop, index, word), ("load_end", hop, complete), ("drop", reason).
     """
 
@@ -224,11 +229,11 @@ class PacketParser:
             }
             return [("descriptor", fields)]
         if packet_type == TYPE_THRESHOLD:
-            if (word >> 9) & 0x7FFFF:
+            if (word >> 10) & 0x3FFFF:
                 return self.drop("threshold reserved bits", last)
             if not last:
                 return self.drop("threshold without TLAST", last)
-            return [("threshold", (word >> 8) & 1, word & 0xFF)]
+            return [("threshold", (word >> 8) & 1, word & 0xFF, (word >> 9) & 1)]
         if packet_type == TYPE_REPLICA:
             hop = word & 0xF
             if (word >> 4) & 0xFFFFFF:
@@ -338,7 +343,7 @@ def receive_lane(items):
 
 # SWEEPS
 class Descriptor:
-    def __init__(self, number, channel, fields, threshold, hop_ok, replica, accepted):
+    def __init__(self, number, channel, fields, threshold, monitor, hop_ok, replica, accepted):
         self.number = number
         self.channel = channel
         self.restart = fields["restart"]
@@ -346,6 +351,7 @@ class Descriptor:
         self.segments = fields["segments"]
         self.delay = fields["delay"]
         self.threshold = threshold
+        self.monitor = monitor
         self.hop_ok = hop_ok
         self.replica = replica
         self.accepted = accepted
@@ -413,6 +419,7 @@ class KermesiteModel:
     def core_reset_state(self):
         self.channels = [Channel(0, self.records[0]), Channel(1, self.records[1])]
         self.thresholds = [RESET_THRESHOLD, RESET_THRESHOLD]
+        self.monitors = [0, 0]
         self.replica_valid = [False] * self.replica_count
         self.parser = PacketParser(self.replica_count)
         self.load_users = None
@@ -578,7 +585,7 @@ class KermesiteModel:
         first = descriptor.start + SEGMENT_STEP * segment
         samples = np.array([channel.samples[first + n] for n in range(SEGMENT_LENGTH)], dtype=np.int64)
         words, blank = compress_segment(samples[:, 0], samples[:, 1], descriptor.replica[0], descriptor.replica[1],
-                                        channel.history, segment, descriptor.threshold)
+                                        channel.history, segment, descriptor.threshold, descriptor.monitor)
         last = segment == descriptor.segments - 1
         descriptor.results.append(("segment", last, blank, words, ready, forward))
         if forward.high + FORWARD_PASS > ready.low + (SEGMENT_LENGTH + 1) * self.period:
@@ -645,7 +652,9 @@ class KermesiteModel:
         if kind == "descriptor":
             self.accept_descriptor(parsed[1], time)
         elif kind == "threshold":
-            self.thresholds[parsed[1]] = parsed[2]
+            _, channel, value, monitor = parsed
+            self.thresholds[channel] = value
+            self.monitors[channel] = monitor
         elif kind == "load_header":
             hop = parsed[1]
             users = [d for d in self.epoch_descriptors if d.hop == hop and d.busy_until is None]
@@ -681,7 +690,7 @@ class KermesiteModel:
         hop_ok = hop < self.replica_count and self.replica_valid[hop]
         replica = self.replicas[hop] if hop < self.replica_count else None
         descriptor = Descriptor(self.descriptor_count, channel.number, fields, self.thresholds[channel.number],
-                                hop_ok, replica, time)
+                                self.monitors[channel.number], hop_ok, replica, time)
         self.descriptor_count += 1
         channel.record.descriptors.append(descriptor)
         self.epoch_descriptors.append(descriptor)
@@ -818,8 +827,9 @@ def group_lines(pairs):
 
 def descriptor_lines(descriptor, results, may_cut):
     lines = ["sweep_may_cut"] if may_cut else []
+    monitor = " monitor" if descriptor.monitor else ""
     lines.append(f"# descriptor {descriptor.number} hop {descriptor.hop} segments {descriptor.segments} "
-                 f"delay {descriptor.delay} threshold {descriptor.threshold}")
+                 f"delay {descriptor.delay} threshold {descriptor.threshold}{monitor}")
     for result in results:
         if result[0] == "segment":
             _, last, blank, words, _, _ = result

@@ -131,8 +131,8 @@ class Case:
         for index, value in enumerate(bins):
             self.word(lane, count, value, last if index == length - 1 else 0)
 
-    def threshold(self, lane, count, channel, value, last=1):
-        self.word(lane, count, (model.TYPE_THRESHOLD << 28) | (channel << 8) | value, last)
+    def threshold(self, lane, count, channel, value, last=1, monitor=0):
+        self.word(lane, count, (model.TYPE_THRESHOLD << 28) | (monitor << 9) | (channel << 8) | value, last)
 
     def descriptor(self, lane, count, channel, hop, segments, delay=0, restart=0, last=1):
         value = ((model.TYPE_DESCRIPTOR << 28) | (restart << 27) | (channel << 26) | (hop << 22)
@@ -335,7 +335,7 @@ def malformed():
     case.word(0, count, 0x4ABCDEF0, 0)
     case.word(0, count, 0x12345678)
     case.word(0, count, 0xF0000000)
-    case.threshold(0, count, 0, 10 | (1 << 9))
+    case.threshold(0, count, 0, 10 | (1 << 10))
     case.threshold(0, count, 0, 10 | (1 << 27))
     case.load(0, count, 0, header=(model.TYPE_REPLICA << 28) | (1 << 4))
     case.descriptor(0, count, 0, 0, 0, restart=1)
@@ -463,18 +463,76 @@ def resets():
     return case
 
 
+def monitor():
+    case = Case("monitor", 10400, 114)
+    case.setup(range(2), (BLANKING_THRESHOLD, BLANKING_THRESHOLD))
+    spacing = 560
+
+    # Bursts lie inside the band of hops 0 and 1, so that zeroing changes nearly every result word. Each falls in the
+    # part of its sweep that no neighbouring sweep covers, and no sub-band is hit twice within four pulses.
+    def burst(band):
+        return ((16 * band + 7.5) / model.FFT_SIZE, 464, 96, 24000)
+
+    def marker(pulse, channel):
+        return FIRST_MARKER + spacing * pulse + 17 * channel
+
+    # HISTORY
+    for pulse in range(4):
+        for channel in (0, 1):
+            case.pulse(channel, marker(pulse, channel), channel, 1, delay=40, restart=int(pulse == 0))
+
+    # MONITOR IN MID-STREAM
+    # The setting goes between the descriptors of pulses 5 and 6: pulse 4 runs and pulse 5 is queued, so both are
+    # still blanked, and pulse 6 is the first that only flags. Channel 1 still blanks, and its setting with bit 10
+    # (threshold 200, monitor) is dropped. The valid setting for channel 1 behind it must leave channel 0's bit set.
+    for pulse, bands in ((4, (2, 3)), (5, (5, 6)), (6, (8, 9))):
+        for channel in (0, 1):
+            case.pulse(channel, marker(pulse, channel), channel, 1, delay=40, interference=burst(bands[channel]))
+    case.threshold(0, marker(5, 0) - 60, 0, BLANKING_THRESHOLD, monitor=1)
+    case.threshold(0, marker(5, 0) - 60, 1, 200 | (1 << 10), monitor=1)
+    case.threshold(0, marker(5, 0) - 60, 1, BLANKING_THRESHOLD)
+
+    # MONITOR ON CHANNEL 1
+    # Between the descriptors of pulses 6 and 7 of channel 1, so that pulse 7 is its first sweep that only flags. The
+    # setting for channel 0 behind it repeats channel 0's own and must leave channel 1's bit set.
+    case.threshold(1, marker(6, 1) - 60, 1, BLANKING_THRESHOLD, monitor=1)
+    case.threshold(1, marker(6, 1) - 60, 0, BLANKING_THRESHOLD, monitor=1)
+
+    # CORE RESET IN A MONITORED SWEEP
+    # Segment 0 of the two-segment sweep leaves flagged and unblanked, then the reset cuts segment 1.
+    case.pulse(0, marker(7, 0), 0, 2, delay=40, interference=burst(11))
+    case.pulse(1, marker(7, 1), 1, 1, delay=40, interference=burst(12))
+    reset_at = marker(7, 0) + 40 + 1640
+    case.core_reset(0, reset_at, 16)
+
+    # BLANKING AFTER THE RESET
+    # Pulse counts restart from zero, so the fifth pulse is the first that can be blanked again.
+    case.setup(range(2), (BLANKING_THRESHOLD, BLANKING_THRESHOLD), lane=0, count=reset_at)
+    first = reset_at + 400
+    for pulse in range(5):
+        for channel in (0, 1):
+            interference = burst(2 + channel) if pulse == 4 else None
+            case.pulse(channel, first + spacing * pulse + 17 * channel, channel, 1, delay=40,
+                       restart=int(pulse == 0), interference=interference)
+    return case
+
+
 RUNS = [workload, throughput, lock_staggered, core_reset, lock_loss, lane_reset, replica_in_use, malformed,
-        sweep_lengths, overlap, stall, resets]
+        sweep_lengths, overlap, stall, resets, monitor]
 
 
 # RUN CHECKS
 def summary(streams):
-    figures = {"segments": 0, "blank": 0, "terminators": 0, "may_cut": 0, "resets": 0}
+    figures = {"segments": 0, "blank": 0, "monitored": 0, "terminators": 0, "may_cut": 0, "resets": 0}
     for lines in streams:
+        monitored = False
         for line in lines:
-            if line.startswith("segment"):
+            if line.startswith("# descriptor"):
+                monitored = line.endswith(" monitor")
+            elif line.startswith("segment"):
                 figures["segments"] += 1
                 figures["blank"] += line.endswith(" 1")
+                figures["monitored"] += monitored and line.endswith(" 1")
             elif line == "terminator":
                 figures["terminators"] += 1
             elif line == "sweep_may_cut":
@@ -497,6 +555,7 @@ EXPECTATIONS = {
     "overlap": {"terminators": (3, None), "may_cut": (0, 0)},
     "stall": {"may_cut": (1, None)},
     "resets": {"resets": (4, 4), "terminators": (2, None)},
+    "monitor": {"blank": (10, 10), "monitored": (3, 3), "resets": (2, 2), "terminators": (0, 0), "may_cut": (0, 0)},
 }
 
 

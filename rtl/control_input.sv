@@ -19,6 +19,7 @@ module control_input #(
   output logic [5:0]   descriptor_segments,
   output logic [15:0]  descriptor_delay,
   output logic [7:0]   descriptor_threshold,
+  output logic         descriptor_monitor,
 
   input  logic [15:0]  hop_busy,
   output logic         replica_write,
@@ -121,7 +122,7 @@ module control_input #(
 
   assign head_segments = head_data[21:16];
   assign descriptor_good = head_last && head_segments != 6'd0 && head_segments <= 6'(MAXIMUM_SEGMENTS);
-  assign threshold_good = head_last && head_data[27:9] == '0;
+  assign threshold_good = head_last && head_data[27:10] == '0;
   assign load_good = !head_last && head_data[27:4] == '0 && head_data[3:0] < 4'(REPLICA_COUNT);
 
   // PARSER
@@ -190,8 +191,9 @@ module control_input #(
     end
   end
 
-  // THRESHOLDS AND REPLICA VALID BITS
+  // THRESHOLDS, MONITOR BITS AND REPLICA VALID BITS
   logic [7:0]               threshold [2];
+  logic [1:0]               monitor;
   logic [REPLICA_COUNT-1:0] replica_valid;
   logic [15:0]              replica_valid_wide;
 
@@ -201,10 +203,12 @@ module control_input #(
     if (!rst_n) begin
       threshold[0] <= 8'd255;
       threshold[1] <= 8'd255;
+      monitor <= 2'b00;
       replica_valid <= '0;
     end else begin
       if (threshold_load) begin
         threshold[head_data[8]] <= head_data[7:0];
+        monitor[head_data[8]] <= head_data[9];
       end
       for (int h = 0; h < REPLICA_COUNT; h++) begin
         if (bin_pop && load_hop == 4'(h) && bin_index == 10'd0) begin
@@ -231,6 +235,7 @@ module control_input #(
       descriptor_segments <= '0;
       descriptor_delay <= '0;
       descriptor_threshold <= '0;
+      descriptor_monitor <= 1'b0;
     end else if (descriptor_load) begin
       descriptor_valid <= 1'b1;
       descriptor_channel <= head_channel;
@@ -240,6 +245,7 @@ module control_input #(
       descriptor_segments <= head_segments;
       descriptor_delay <= head_data[15:0];
       descriptor_threshold <= threshold[head_channel];
+      descriptor_monitor <= monitor[head_channel];
     end else if (descriptor_ready) begin
       descriptor_valid <= 1'b0;
     end

@@ -19,7 +19,8 @@ module interference_detector
   input  logic                 count_clear_channel,
   input  logic [5:0]           count_clear_from,
 
-  output logic [1:0][63:0]     blank_mask
+  output logic [1:0][63:0]     blank_mask,
+  output logic [1:0]           mask_monitor
 );
 
   function automatic logic [1:0] reverse2(input logic [1:0] value);
@@ -52,6 +53,7 @@ module interference_detector
   logic       channel;
   logic [4:0] segment;
   logic [7:0] threshold;
+  logic       monitor;
 
   assign pass_end = fft_valid & ~fft_tag[TAG_INVERSE] & (fft_index == 10'd1023);
 
@@ -69,6 +71,7 @@ module interference_detector
       channel <= fft_tag[TAG_CHANNEL];
       segment <= fft_tag[TAG_SEGMENT_HI:TAG_SEGMENT_LO];
       threshold <= fft_tag[TAG_THRESHOLD_HI:TAG_THRESHOLD_LO];
+      monitor <= fft_tag[TAG_MONITOR];
     end
   end
 
@@ -340,6 +343,15 @@ module interference_detector
 
   always_ff @(posedge clk) begin
     word_blank <= {blank, word_blank[7:1]};
+  end
+
+  // A mask made with monitor on flags its segment but zeroes no bin; it is taken with the mask's clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_monitor <= 2'b00;
+    end else if (launch[0]) begin
+      mask_monitor[spectrum] <= monitor;
+    end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_mask

@@ -174,6 +174,7 @@ module kermesite_pc
   logic [5:0]  descriptor_segments;
   logic [15:0] descriptor_delay;
   logic [7:0]  descriptor_threshold;
+  logic        descriptor_monitor;
   logic [15:0] hop_busy;
   logic        replica_write;
   logic [3:0]  replica_write_hop;
@@ -198,6 +199,7 @@ module kermesite_pc
     .descriptor_segments   (descriptor_segments),
     .descriptor_delay      (descriptor_delay),
     .descriptor_threshold  (descriptor_threshold),
+    .descriptor_monitor    (descriptor_monitor),
     .hop_busy              (hop_busy),
     .replica_write         (replica_write),
     .replica_write_hop     (replica_write_hop),
@@ -246,6 +248,7 @@ module kermesite_pc
     .descriptor_segments  (descriptor_segments),
     .descriptor_delay     (descriptor_delay),
     .descriptor_threshold (descriptor_threshold),
+    .descriptor_monitor   (descriptor_monitor),
     .hop_busy             (hop_busy),
     .read_start           (read_start),
     .read_channel         (read_channel),
@@ -331,6 +334,7 @@ module kermesite_pc
   logic [7:0]   inverse_address;
   logic [127:0] inverse_data;
   logic [1:0][63:0] blank_mask;
+  logic [1:0]   mask_monitor;
   logic         replica_read;
   logic [3:0]   replica_read_hop;
   logic [7:0]   replica_read_address;
@@ -368,7 +372,8 @@ module kermesite_pc
     .count_clear         (count_clear),
     .count_clear_channel (count_clear_channel),
     .count_clear_from    (count_clear_from),
-    .blank_mask          (blank_mask)
+    .blank_mask          (blank_mask),
+    .mask_monitor        (mask_monitor)
   );
 
   replica_store #(
@@ -393,6 +398,7 @@ module kermesite_pc
     .inverse_spectrum (inverse_spectrum),
     .inverse_hop      (inverse_hop),
     .blank_mask       (blank_mask),
+    .mask_monitor     (mask_monitor),
     .spectrum_read    (inverse_read),
     .spectrum_buffer  (inverse_buffer),
     .spectrum_address (inverse_address),

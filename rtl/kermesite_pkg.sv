@@ -6,7 +6,8 @@ package kermesite_pkg;
   localparam int INPUT_LATENCY = 8;   // slot start to the first FFT input sample, forward and inverse alike
 
   // FFT PASS TAG
-  localparam int TAG_WIDTH = 16;
+  localparam int TAG_WIDTH = 17;
+  localparam int TAG_MONITOR = 16;
   localparam int TAG_INVERSE = 15;
   localparam int TAG_BUFFER = 14;
   localparam int TAG_CHANNEL = 13;

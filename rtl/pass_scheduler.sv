@@ -20,6 +20,7 @@ module pass_scheduler
   input  logic [5:0]           descriptor_segments,
   input  logic [15:0]          descriptor_delay,
   input  logic [7:0]           descriptor_threshold,
+  input  logic                 descriptor_monitor,
   output logic [15:0]          hop_busy,
 
   output logic                 read_start,
@@ -81,6 +82,7 @@ module pass_scheduler
   logic [1:0]       segment_last;
   logic [1:0][3:0]  segment_hop;
   logic [1:0][7:0]  segment_threshold;
+  logic [1:0]       segment_monitor;
   logic [1:0]       segment_start;
   logic [1:0]       terminator_request;
   logic [1:0]       terminator_grant;
@@ -111,6 +113,7 @@ module pass_scheduler
       .descriptor_segments  (descriptor_segments),
       .descriptor_delay     (descriptor_delay),
       .descriptor_threshold (descriptor_threshold),
+      .descriptor_monitor   (descriptor_monitor),
       .descriptor_room      (descriptor_room[c]),
       .segment_ready        (segment_ready[c]),
       .segment_position     (segment_position[c]),
@@ -118,6 +121,7 @@ module pass_scheduler
       .segment_last         (segment_last[c]),
       .segment_hop          (segment_hop[c]),
       .segment_threshold    (segment_threshold[c]),
+      .segment_monitor      (segment_monitor[c]),
       .segment_start        (segment_start[c]),
       .terminator_request   (terminator_request[c]),
       .terminator_grant     (terminator_grant[c]),
@@ -288,8 +292,8 @@ module pass_scheduler
       if (forward_go) begin
         read_channel <= forward_channel;
         read_position <= segment_position[forward_channel];
-        pass_tag <= {1'b0, forward_spectrum, forward_channel, segment_index[forward_channel],
-                     segment_threshold[forward_channel]};
+        pass_tag <= {segment_monitor[forward_channel], 1'b0, forward_spectrum, forward_channel,
+                     segment_index[forward_channel], segment_threshold[forward_channel]};
         segment_start[forward_channel] <= 1'b1;
         forward_event_channel <= forward_channel;
         forward_event_last <= segment_last[forward_channel];
@@ -300,7 +304,7 @@ module pass_scheduler
         inverse_spectrum <= inverse_buffer;
         inverse_output <= output_next;
         inverse_hop <= spectrum_hop[inverse_buffer];
-        pass_tag <= {1'b1, output_next, 14'd0};
+        pass_tag <= {1'b0, 1'b1, output_next, 14'd0};
       end
     end
   end

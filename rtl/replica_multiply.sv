@@ -7,6 +7,7 @@ module replica_multiply (
   input  logic              inverse_spectrum,
   input  logic [3:0]        inverse_hop,
   input  logic [1:0][63:0]  blank_mask,
+  input  logic [1:0]        mask_monitor,
 
   output logic              spectrum_read,
   output logic              spectrum_buffer,
@@ -93,7 +94,7 @@ module replica_multiply (
     spectrum_lane <= {bin[8], bin[9]};
     replica_lane[1] <= bin[1:0];
     replica_lane[2] <= replica_lane[1];
-    blank[1] <= blank_mask[spectrum][bin[9:4]];
+    blank[1] <= blank_mask[spectrum][bin[9:4]] & ~mask_monitor[spectrum];
     blank[2] <= blank[1];
   end
 

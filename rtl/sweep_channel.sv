@@ -16,6 +16,7 @@ module sweep_channel (
   input  logic [5:0]  descriptor_segments,
   input  logic [15:0] descriptor_delay,
   input  logic [7:0]  descriptor_threshold,
+  input  logic        descriptor_monitor,
   output logic        descriptor_room,
 
   output logic        segment_ready,        // the head segment may take the next forward slot
@@ -24,6 +25,7 @@ module sweep_channel (
   output logic        segment_last,
   output logic [3:0]  segment_hop,
   output logic [7:0]  segment_threshold,
+  output logic        segment_monitor,
   input  logic        segment_start,
 
   output logic        terminator_request,
@@ -102,6 +104,7 @@ module sweep_channel (
   logic [5:0]  queue_segments [DEPTH];
   logic [15:0] queue_delay [DEPTH];
   logic [7:0]  queue_threshold [DEPTH];
+  logic        queue_monitor [DEPTH];
   logic [DEPTH-1:0] queue_doomed;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
@@ -122,6 +125,7 @@ module sweep_channel (
   logic [5:0]  sweep_segments [DEPTH];
   logic [3:0]  sweep_hop [DEPTH];
   logic [7:0]  sweep_threshold [DEPTH];
+  logic        sweep_monitor [DEPTH];
   logic [4:0]  sweep_trailing [DEPTH];    // terminators of later descriptors owed behind this sweep
   logic [1:0]  sweep_head;
   logic [1:0]  sweep_tail;
@@ -296,6 +300,7 @@ module sweep_channel (
         queue_segments[i] <= 6'd0;
         queue_delay[i] <= 16'd0;
         queue_threshold[i] <= 8'd0;
+        queue_monitor[i] <= 1'b0;
       end
       queue_doomed <= '0;
       queue_head <= 2'd0;
@@ -313,6 +318,7 @@ module sweep_channel (
         queue_segments[queue_tail] <= descriptor_segments;
         queue_delay[queue_tail] <= descriptor_delay;
         queue_threshold[queue_tail] <= descriptor_threshold;
+        queue_monitor[queue_tail] <= descriptor_monitor;
         queue_doomed[queue_tail] <= push_doomed;
         queue_tail <= queue_tail + 2'd1;
       end
@@ -396,6 +402,7 @@ module sweep_channel (
         sweep_segments[i] <= 6'd0;
         sweep_hop[i] <= 4'd0;
         sweep_threshold[i] <= 8'd0;
+        sweep_monitor[i] <= 1'b0;
         sweep_trailing[i] <= 5'd0;
       end
       sweep_head <= 2'd0;
@@ -438,6 +445,7 @@ module sweep_channel (
         sweep_segments[sweep_tail] <= queue_segments[queue_head];
         sweep_hop[sweep_tail] <= queue_hop[queue_head];
         sweep_threshold[sweep_tail] <= queue_threshold[queue_head];
+        sweep_monitor[sweep_tail] <= queue_monitor[queue_head];
         sweep_trailing[sweep_tail] <= 5'd0;
         sweep_tail <= sweep_tail + 2'd1;
         sweep_count <= sweep_count + 3'd1;
@@ -467,6 +475,7 @@ module sweep_channel (
   assign segment_last = sweep_started[sweep_head] + 6'd1 == sweep_segments[sweep_head];
   assign segment_hop = sweep_hop[sweep_head];
   assign segment_threshold = sweep_threshold[sweep_head];
+  assign segment_monitor = sweep_monitor[sweep_head];
 
   // HOP USE
   always_comb begin

@@ -98,12 +98,21 @@ module control_driver (
       end
       items.push_back(item);
     end
-    $fclose(fd);
+    close_case_file(fd);
     if (failures == 0 && (items.size() == 0 || items[items.size() - 1].kind != FINISH))
       bench_fail($sformatf("%s: no end line", path));
   endtask
 
   task automatic configure(string file_name);
+    start_request = 0;
+    finished = 0;
+    items.delete();
+    index = 0;
+    accepted_words = 0;
+    core_resets = 0;
+    total_stall_ns = 0.0;
+    longest_stall_ns = 0.0;
+    lane_period_ps = 2000;
     load(file_name);
     configured = 1;
   endtask
@@ -173,20 +182,23 @@ module control_driver (
     s_axis_tlast = 1'b0;
     s_axis_tvalid = 1'b0;
     core_reset_n = 1'b1;
-    wait (configured && start_request);
-    while (items[index].kind != FINISH) begin
-      item = items[index];
-      if (!anchor_reached(item))
-        wait ((item.lane == 0 ? sent_count0 : sent_count1) >= item.anchor);
-      case (item.kind)
-        WORD: send_word(item.data, item.last);
-        CORE_RESET: pulse_core_reset(0, item.duration_ns);
-        STALL: begin_stall(item);
-        default: ;
-      endcase
-      index++;
+    forever begin
+      wait (configured && start_request);
+      while (items[index].kind != FINISH) begin
+        item = items[index];
+        if (!anchor_reached(item))
+          wait ((item.lane == 0 ? sent_count0 : sent_count1) >= item.anchor);
+        case (item.kind)
+          WORD: send_word(item.data, item.last);
+          CORE_RESET: pulse_core_reset(0, item.duration_ns);
+          STALL: begin_stall(item);
+          default: ;
+        endcase
+        index++;
+      end
+      finished = 1;
+      wait (!start_request);
     end
-    finished = 1;
   end
 
 endmodule

@@ -103,8 +103,11 @@ module kermesite_pc_tb;
   );
 
   // RUN SETTINGS
+  // A run executes the case of +test and then, with +next, a second case after a reset of every domain.
   string test = "workload";
+  string next = "";
   string cases = "tests/cases";
+  string name;
   string folder;
   real   period_ns = 1.0;
   real   lane_period_ns = 2.0;
@@ -118,15 +121,18 @@ module kermesite_pc_tb;
   bit    started = 0;
   bit    case_started = 0;
   real   start_ns = 0.0;
+  real   limit_ns = 0.0;
 
   // Each lane runs at its own phase and a slightly different rate, so the phases between the three clocks drift.
   // Lanes at twice the nominal rate load the pipeline fully, so both run a little slow rather than fast.
   real   lane_drift_ppm [2] = '{113.0, -89.0};
+  real   fast_lane_drift_ppm [2] = '{41.0, 97.0};
   real   lane_phase_ns [2] = '{0.337, 1.161};
 
   task automatic read_settings();
     string ready_mode;
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("next=%s", next));
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
@@ -134,11 +140,25 @@ module kermesite_pc_tb;
     if ($value$plusargs("ready=%s", ready_mode))
       random_ready = ready_mode == "random";
     monitor.verbose = $test$plusargs("verbose");
-    throughput = test == "throughput";
-    reset_sweep = test == "resets";
-    if (reset_sweep)
-      power_on_ns = 16.0;
-    folder = {cases, "/", test};
+  endtask
+
+  task automatic configure_case(string case_name);
+    real drift [2];
+    name = case_name;
+    folder = {cases, "/", name};
+    throughput = name == "throughput";
+    reset_sweep = name == "resets";
+    power_on_ns = reset_sweep ? 16.0 : 40.0;
+    control.configure({folder, "/control.txt"});
+    lane_period_ns = control.lane_period_ps / 1000.0;
+    if (lane_period_ns < 2.0)
+      drift = fast_lane_drift_ppm;
+    else
+      drift = lane_drift_ppm;
+    lane_0.configure({folder, "/lane0.txt"}, lane_period_ns, drift[0], lane_phase_ns[0]);
+    lane_1.configure({folder, "/lane1.txt"}, lane_period_ns, drift[1], lane_phase_ns[1]);
+    monitor.configure({folder, "/expected0.txt"}, {folder, "/expected1.txt"}, random_ready, throughput);
+    monitor.ready_percent = ready_percent;
   endtask
 
   // CORE CLOCK
@@ -218,6 +238,7 @@ module kermesite_pc_tb;
     monitor.sweep_phase = 1;
     lane_0.sweep_active = 1;
     lane_1.sweep_active = 1;
+    limit_ns = $realtime + 200000.0;
     started = 1;
     wait_sweep_samples(32);
 
@@ -246,25 +267,15 @@ module kermesite_pc_tb;
     lane_1.sweep_active = 0;
     #(20.0 * lane_period_ns);
     monitor.sweep_phase = 0;
-    $display("run %s: reset sweep done at %0.1f us, %0d and %0d terminators", test, $realtime / 1000.0,
+    $display("run %s: reset sweep done at %0.1f us, %0d and %0d terminators", name, $realtime / 1000.0,
              monitor.sweep_terminators[0], monitor.sweep_terminators[1]);
   endtask
 
   // SEQUENCE
-  initial begin
-    read_settings();
-    void'($urandom(seed));
-    settings_ready = 1;
-    control.configure({folder, "/control.txt"});
-    lane_period_ns = control.lane_period_ps / 1000.0;
-    if (lane_period_ns < 2.0)
-      lane_drift_ppm = '{41.0, 97.0};
-    lane_0.configure({folder, "/lane0.txt"}, lane_period_ns, lane_drift_ppm[0], lane_phase_ns[0]);
-    lane_1.configure({folder, "/lane1.txt"}, lane_period_ns, lane_drift_ppm[1], lane_phase_ns[1]);
-    monitor.configure({folder, "/expected0.txt"}, {folder, "/expected1.txt"}, random_ready, throughput);
-    monitor.ready_percent = ready_percent;
-
-    // Power-on reset of every domain together, with all clocks running
+  // Every case begins with a reset of every domain together, with all clocks running: the power-on reset for the
+  // first, and for a second case the reset that clears what the first left behind.
+  task automatic run_case(string case_name);
+    configure_case(case_name);
     reset_all();
     if (reset_sweep) begin
       run_reset_sweep();
@@ -281,7 +292,7 @@ module kermesite_pc_tb;
     lane_1.start_request = 1;
     control.start_request = 1;
     $display("run %s: lanes at %0.3f ns, %0d and %0d lane lines, %0d control lines, %0d and %0d expected items",
-             test, lane_period_ns, lane_0.items.size(), lane_1.items.size(), control.items.size(),
+             name, lane_period_ns, lane_0.items.size(), lane_1.items.size(), control.items.size(),
              monitor.items[0].size(), monitor.items[1].size());
 
     wait (lane_0.finished && lane_1.finished && control.finished && monitor.consumed);
@@ -290,8 +301,9 @@ module kermesite_pc_tb;
     repeat (3000)
       @(posedge clk_core);
 
+    case_started = 0;
     $display("run %s: %0d and %0d segments, %0d and %0d terminators, %0d control words, %0d cycles held, %0.1f us",
-             test, monitor.segments_seen[0], monitor.segments_seen[1], monitor.terminators_seen[0],
+             name, monitor.segments_seen[0], monitor.segments_seen[1], monitor.terminators_seen[0],
              monitor.terminators_seen[1], control.accepted_words, monitor.held_cycles, $realtime / 1000.0);
     if (throughput) begin
       if (monitor.cycles_per_segment() < 0)
@@ -299,6 +311,15 @@ module kermesite_pc_tb;
       else
         $display("FIGURE cycles_per_segment %0d", monitor.cycles_per_segment());
     end
+  endtask
+
+  initial begin
+    read_settings();
+    void'($urandom(seed));
+    settings_ready = 1;
+    run_case(test);
+    if (next != "")
+      run_case(next);
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
@@ -314,10 +335,8 @@ module kermesite_pc_tb;
   endfunction
 
   initial begin
-    real limit_ns;
     real progress_ns;
     wait (started);
-    limit_ns = $realtime + 200000.0;
     forever begin
       #1000.0;
       if (case_started)

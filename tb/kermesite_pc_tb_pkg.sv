@@ -30,4 +30,12 @@ package kermesite_pc_tb_pkg;
     return fd;
   endfunction
 
+  // The close sits inside a condition so that it never ends a generated C++ function. Verilator writes $fclose and
+  // the closing brace on one line, and the sign-off build loses the declarations after such a function when it moves
+  // a long process to a file of its own.
+  function automatic void close_case_file(int fd);
+    if (fd != 0)
+      $fclose(fd);
+  endfunction
+
 endpackage

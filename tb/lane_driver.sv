@@ -106,12 +106,18 @@ module lane_driver #(
       if (item.kind == FINISH)
         break;
     end
-    $fclose(fd);
+    close_case_file(fd);
     if (failures == 0 && (items.size() == 0 || items[items.size() - 1].kind != FINISH))
       bench_fail($sformatf("%s: no end line", path));
   endtask
 
+  // A second case reuses the driver: the script before it is dropped and the clock runs on from its present edge.
   task automatic configure(string file_name, real period_ns, real drift_ppm, real phase_ns);
+    start_request = 0;
+    finished = 0;
+    sent_count = 0;
+    stream_ns = 0.0;
+    items.delete();
     unit_interval = period_ns / 2.0 * (1.0 + drift_ppm * 1.0e-6);
     first_edge_ns = phase_ns;
     load(file_name);
@@ -169,40 +175,43 @@ module lane_driver #(
   endtask
 
   // STREAM
+  // After its script the lane idles with the clock running until the bench takes the start request back.
   initial begin
     int index;
     rx_clk = 1'b0;
     rx_data = 2'b00;
     rx_frame = 1'b0;
-    index = 0;
     wait (configured);
     edge_time = first_edge_ns;
 
-    while (!start_request) begin
-      if (sweep_active) begin
-        send_sweep_sample();
-      end else begin
+    forever begin
+      while (!start_request) begin
+        if (sweep_active) begin
+          send_sweep_sample();
+        end else begin
+          drive_unit(1'b1, 2'b00, 1'b0);
+          drive_unit(1'b0, 2'b00, 1'b0);
+        end
+      end
+
+      index = 0;
+      while (items[index].kind != FINISH) begin
+        case (items[index].kind)
+          SAMPLE: send_sample(index);
+          RESET: place_reset(items[index].periods, edge_time - unit_interval / 2.0);
+          STOP: edge_time += 16.0 * unit_interval * items[index].periods;
+          default: ;
+        endcase
+        index++;
+      end
+      finished = 1;
+      if ($test$plusargs("verbose"))
+        $display("%0.3f ns: lane %0d ends after %0d samples", $realtime, LANE, sent_count);
+
+      while (start_request) begin
         drive_unit(1'b1, 2'b00, 1'b0);
         drive_unit(1'b0, 2'b00, 1'b0);
       end
-    end
-
-    while (items[index].kind != FINISH) begin
-      case (items[index].kind)
-        SAMPLE: send_sample(index);
-        RESET: place_reset(items[index].periods, edge_time - unit_interval / 2.0);
-        STOP: edge_time += 16.0 * unit_interval * items[index].periods;
-        default: ;
-      endcase
-      index++;
-    end
-    finished = 1;
-    if ($test$plusargs("verbose"))
-      $display("%0.3f ns: lane %0d ends after %0d samples", $realtime, LANE, sent_count);
-
-    forever begin
-      drive_unit(1'b1, 2'b00, 1'b0);
-      drive_unit(1'b0, 2'b00, 1'b0);
     end
   end
 

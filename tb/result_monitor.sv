@@ -40,6 +40,7 @@ module result_monitor (
 
   // STATE SEEN BY THE REST OF THE BENCH
   bit          configured = 0;
+  bit          armed = 0;                        // set once the lanes start
   bit          consumed = 0;
   bit          random_ready = 0;
   int          ready_percent = 60;
@@ -119,12 +120,28 @@ module result_monitor (
       if (item.kind == FINISH)
         break;
     end
-    $fclose(fd);
+    close_case_file(fd);
     if (failures == 0 && (items[channel].size() == 0 || items[channel][$].kind != FINISH))
       bench_fail($sformatf("%s: no end line", file_name));
   endtask
 
   task automatic configure(string expected0, string expected1, bit random, bit error_fails);
+    armed = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      items[channel].delete();
+      words[channel].delete();
+      position[channel] = 0;
+      beat[channel] = 0;
+      cut_allowed[channel] = 0;
+      reset_span[channel] = 0;
+      segments_seen[channel] = 0;
+      terminators_seen[channel] = 0;
+    end
+    open_channel = -1;
+    beats = 0;
+    held_cycles = 0;
+    segment_end_cycles.delete();
+    segment_end_channels.delete();
     load(0, expected0);
     load(1, expected1);
     random_ready = random;
@@ -324,8 +341,6 @@ module result_monitor (
   logic        sampled_reset_n = 1'b0;
   bit          waiting = 0;                      // valid without ready at the last sample
   bit          reset_seen = 0;
-
-  bit          armed = 0;                        // set once the lanes start
 
   always @(negedge rst_core_n) begin
     reset_seen = 1;

@@ -7,8 +7,7 @@ budget=${CI_THREADS:-8}
 log_dir=build/ci
 mkdir -p "$log_dir"
 
-# No step writes bytecode or a pytest cache into the checkout, because monitor_src copies model/ and tests/ with tar
-# while other steps run Python from them, and tar fails on a file that changes while it reads.
+# No step writes bytecode or a pytest cache into the checkout.
 export PYTHONDONTWRITEBYTECODE=1
 
 # THREAD SHARES
@@ -18,10 +17,6 @@ flow_threads=$(( (budget + 1) / 2 ))
 side_threads=$(( budget - flow_threads > 0 ? budget - flow_threads : 1 ))
 
 # HELPERS
-monitor_verdict() {
-  config=signoff/kermesite_pc_monitor.toml signoff_verdict "$@"
-}
-
 expect_failure() {
   ! "$@"
 }
@@ -73,19 +68,6 @@ step unit_lane 2 - - make -C tests/unit/lane sim THREADS=2 BUILD="$PWD/build/ci/
 step unit_scheduler 2 - - env THREADS=2 BUILD="$PWD/build/ci/unit_scheduler" bash tests/unit/scheduler/run.sh
 step unit_fft 2 - - make -C tests/unit/fft sim sim-bad rom-check THREADS=2 BUILD="$PWD/build/ci/unit_fft"
 step unit_result 2 - - make -C tests/unit/result sim THREADS=2 BUILD="$PWD/build/ci/unit_result"
-
-# RELEASE 1.1: MONITOR BIT
-# The patch applied to a copy of the sources, with the patched model tests, unit benches and top-level bench.
-step monitor_src 1 - - make monitor-src
-step monitor_unit_spectral 2 monitor_src - \
-  env THREADS=2 BUILD="$PWD/build/ci/monitor_unit_spectral" sh build/monitor/src/tests/unit/spectral/run.sh
-step monitor_unit_control 2 monitor_src - \
-  make -C build/monitor/src/tests/unit/control sim THREADS=2 BUILD="$PWD/build/ci/monitor_unit_control"
-step monitor_unit_scheduler 2 monitor_src - \
-  env THREADS=2 BUILD="$PWD/build/ci/monitor_unit_scheduler" bash build/monitor/src/tests/unit/scheduler/run.sh
-step monitor_signoff_bench 2 monitor_src - monitor_verdict build/ci/monitor_bench 2 --only lock,design,bench
-step monitor_model_tests 1 monitor_src - \
-  bash -c "cd build/monitor/src && python3 -m pytest tests/model -q -p no:cacheprovider"
 
 # FOUR-STATE RESET CHECK
 step xcheck 1 - - sh tests/xcheck/run_xcheck.sh

@@ -41,12 +41,22 @@ def test_descriptor_without_tlast_drops_to_tlast():
 
 # THRESHOLDS
 def test_threshold():
-    assert PacketParser().feed((2 << 28) | (1 << 8) | 37, 1) == [("threshold", 1, 37)]
+    assert PacketParser().feed((2 << 28) | (1 << 8) | 37, 1) == [("threshold", 1, 37, 0)]
 
 
-@pytest.mark.parametrize("bit", [9, 15, 27])
+def test_threshold_monitor():
+    assert PacketParser().feed((2 << 28) | (1 << 9) | 37, 1) == [("threshold", 0, 37, 1)]
+
+
+@pytest.mark.parametrize("bit", [10, 15, 27])
 def test_threshold_reserved_bits(bit):
-    assert kinds(PacketParser().feed((2 << 28) | (1 << bit) | 37, 1)) == ["drop"]
+    assert kinds(PacketParser().feed((2 << 28) | (1 << bit) | (1 << 9) | 37, 1)) == ["drop"]
+
+
+def test_threshold_monitor_without_tlast_drops_to_tlast():
+    parser = PacketParser()
+    actions = feed_all(parser, [((2 << 28) | (1 << 9) | 37, 0), ((2 << 28) | 5, 1), (DESCRIPTOR, 1)])
+    assert kinds(actions) == ["drop", "descriptor"]
 
 
 # REPLICA LOADS

@@ -123,6 +123,27 @@ def test_segment_matches_floating_point_correlation():
     assert np.abs(result - reference).max() < 8
 
 
+def test_monitor_flags_without_zeroing():
+    rng = np.random.default_rng(5)
+    replica_re = rng.integers(-20000, 20000, 1024)
+    replica_im = rng.integers(-20000, 20000, 1024)
+    quiet = [rng.normal(0, 1000, (1024, 2)).round().astype(np.int64) for _ in range(4)]
+    loud = rng.normal(0, 1000, (1024, 2)).round().astype(np.int64)
+    loud[:, 0] += np.round(8000 * np.cos(2 * np.pi * 0.3 * np.arange(1024))).astype(np.int64)
+    passes = {}
+    for monitor in (False, True):
+        history = ChannelHistory()
+        for samples in quiet:
+            compress_segment(samples[:, 0], samples[:, 1], replica_re, replica_im, history, 0, 16, monitor)
+        words, blank = compress_segment(loud[:, 0], loud[:, 1], replica_re, replica_im, history, 0, 16, monitor)
+        passes[monitor] = (words, blank, history.levels[0])
+    unblanked, flag = compress_segment(loud[:, 0], loud[:, 1], replica_re, replica_im, ChannelHistory(), 0, 255)
+    assert passes[False][1] and passes[True][1] and not flag
+    assert passes[True][0] == unblanked
+    assert passes[False][0] != unblanked
+    assert passes[True][2] == passes[False][2]
+
+
 # PULSE COUNTS
 def test_shorter_sweep_clears_higher_segment_counts():
     model, entries, _ = run([400, 1936, 2448], [(400, 0, 3, 0, 1), (1936, 0, 1, 0, 0), (2448, 0, 3, 0, 0)],

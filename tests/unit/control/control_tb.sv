@@ -31,6 +31,7 @@ module control_tb #(
   logic [5:0]   descriptor_segments;
   logic [15:0]  descriptor_delay;
   logic [7:0]   descriptor_threshold;
+  logic         descriptor_monitor;
   logic [15:0]  hop_busy;
   logic         replica_write;
   logic [3:0]   replica_write_hop;
@@ -55,6 +56,7 @@ module control_tb #(
     .descriptor_segments   (descriptor_segments),
     .descriptor_delay      (descriptor_delay),
     .descriptor_threshold  (descriptor_threshold),
+    .descriptor_monitor    (descriptor_monitor),
     .hop_busy              (hop_busy),
     .replica_write         (replica_write),
     .replica_write_hop     (replica_write_hop),
@@ -63,10 +65,11 @@ module control_tb #(
   );
 
   // REFERENCE, IN STREAM ORDER
-  // Descriptor word: {sequence[15:0], channel, restart, hop[3:0], hop_ok, segments[5:0], delay[15:0], threshold[7:0]}
+  // Descriptor word: {sequence[15:0], monitor, channel, restart, hop[3:0], hop_ok, segments[5:0], delay[15:0], threshold[7:0]}
   logic [7:0]   model_threshold [2];
+  logic         model_monitor [2];
   logic [15:0]  model_valid;
-  logic [52:0]  expected_descriptor[$];
+  logic [53:0]  expected_descriptor[$];
   logic [139:0] expected_write[$];
   int           sequence_number = 0;
   int           descriptors_sent = 0;
@@ -77,6 +80,8 @@ module control_tb #(
   function automatic void model_reset();
     model_threshold[0] = 8'd255;
     model_threshold[1] = 8'd255;
+    model_monitor[0] = 1'b0;
+    model_monitor[1] = 1'b0;
     model_valid = '0;
     expected_descriptor.delete();
     expected_write.delete();
@@ -125,7 +130,7 @@ module control_tb #(
     if (good) begin
       descriptors_sent++;
       sequence_number++;
-      expected_descriptor.push_back({16'(sequence_number), channel, restart, hop,
+      expected_descriptor.push_back({16'(sequence_number), model_monitor[channel], channel, restart, hop,
                                      hop < REPLICA_COUNT && model_valid[hop], segments, delay, model_threshold[channel]});
     end else begin
       dropped_sent++;
@@ -133,14 +138,16 @@ module control_tb #(
     send_packet();
   endtask
 
-  task automatic send_threshold(bit channel, logic [7:0] value, logic [18:0] reserved = '0, int extra_beats = 0);
-    packet.push_back({4'd2, reserved, channel, value});
+  task automatic send_threshold(bit channel, logic [7:0] value, bit monitor = 1'b0, logic [17:0] reserved = '0,
+                                int extra_beats = 0);
+    packet.push_back({4'd2, reserved, monitor, channel, value});
     for (int n = 0; n < extra_beats; n++) begin
       packet.push_back($urandom);
     end
     if (reserved == '0 && extra_beats == 0) begin
       thresholds_sent++;
       model_threshold[channel] = value;
+      model_monitor[channel] = monitor;
     end else begin
       dropped_sent++;
     end
@@ -195,8 +202,9 @@ module control_tb #(
   bit  busy_hold = 1'b0;
   int  errors = 0;
   int  descriptors_checked = 0;
+  int  monitor_descriptors = 0;
   int  writes_checked = 0;
-  logic [52:0] held_descriptor;
+  logic [53:0] held_descriptor;
   logic [15:0] busy_next;
 
   initial begin
@@ -223,7 +231,7 @@ module control_tb #(
   int reset_edges = 0;
 
   always @(posedge clk) begin
-    logic [52:0] seen;
+    logic [53:0] seen;
     reset_edges = (rst_n !== 1'b1) ? reset_edges + 1 : 0;
     if (rst_n !== 1'b1) begin
       active_hop.delete();
@@ -237,8 +245,8 @@ module control_tb #(
       end
     end else begin
       // Descriptor handshake
-      seen = {16'd0, descriptor_channel, descriptor_restart, descriptor_hop, descriptor_hop_ok, descriptor_segments,
-              descriptor_delay, descriptor_threshold};
+      seen = {16'd0, descriptor_monitor, descriptor_channel, descriptor_restart, descriptor_hop, descriptor_hop_ok,
+              descriptor_segments, descriptor_delay, descriptor_threshold};
       if (descriptor_was_waiting && (descriptor_valid !== 1'b1 || seen !== held_descriptor)) begin
         fail("descriptor changed while waiting for ready");
       end
@@ -247,14 +255,15 @@ module control_tb #(
         if (expected_descriptor.size() == 0) begin
           fail("descriptor not expected");
         end else begin
-          if (seen[36:0] !== expected_descriptor[0][36:0]) begin
-            fail($sformatf("descriptor %h, expected %h", seen[36:0], expected_descriptor[0][36:0]));
+          if (seen[37:0] !== expected_descriptor[0][37:0]) begin
+            fail($sformatf("descriptor %h, expected %h", seen[37:0], expected_descriptor[0][37:0]));
           end
+          monitor_descriptors += int'(descriptor_monitor === 1'b1);
           active_hop.push_back(descriptor_hop);
           active_channel.push_back(descriptor_channel);
           active_life.push_back($urandom_range(busy_cycles_maximum));
-          active_sequence.push_back(expected_descriptor[0][52:37]);
-          last_user_sequence[descriptor_hop] = expected_descriptor[0][52:37];
+          active_sequence.push_back(expected_descriptor[0][53:38]);
+          last_user_sequence[descriptor_hop] = expected_descriptor[0][53:38];
           void'(expected_descriptor.pop_front());
         end
       end
@@ -337,7 +346,7 @@ module control_tb #(
             end
             if (expected_descriptor.size() != 0) begin
               foreach (expected_descriptor[n]) begin
-                if (expected_descriptor[n][34:31] == port_hop && int'(expected_descriptor[n][52:37]) < load_sequence[port_hop]) begin
+                if (expected_descriptor[n][34:31] == port_hop && int'(expected_descriptor[n][53:38]) < load_sequence[port_hop]) begin
                   fail($sformatf("first bin of hop %0d accepted before an earlier descriptor of it", port_hop));
                 end
               end
@@ -367,11 +376,11 @@ module control_tb #(
     end else if (choice < 55) begin
       send_descriptor(1'($urandom), 1'($urandom), hop, 6'($urandom_range(1, 32)), 16'($urandom), $urandom_range(1, 3));
     end else if (choice < 68) begin
-      send_threshold(1'($urandom), 8'($urandom));
+      send_threshold(1'($urandom), 8'($urandom), 1'($urandom));
     end else if (choice < 72) begin
-      send_threshold(1'($urandom), 8'($urandom), 19'(1 << $urandom_range(18)));
+      send_threshold(1'($urandom), 8'($urandom), 1'($urandom), 18'(1 << $urandom_range(17)));
     end else if (choice < 74) begin
-      send_threshold(1'($urandom), 8'($urandom), '0, $urandom_range(1, 2));
+      send_threshold(1'($urandom), 8'($urandom), 1'($urandom), '0, $urandom_range(1, 2));
     end else if (choice < 84) begin
       send_load(4'($urandom_range(REPLICA_COUNT - 1)), 1024);
     end else if (choice < 86) begin
@@ -470,7 +479,7 @@ module control_tb #(
     for (int n = 0; n < 6; n++) begin
       send_descriptor(1'b0, 1'b0, 4'(n), 6'(n + 1), 16'(n));
       if (n == 4) begin
-        send_threshold(1'b0, 8'd17);
+        send_threshold(1'b0, 8'd17, 1'b1);
       end
     end
     repeat (50) @(posedge clk);
@@ -486,8 +495,8 @@ module control_tb #(
     foreach (edge_segments[n]) begin
       send_descriptor(1'(n), 1'b0, 4'(n), edge_segments[n], 16'(n));
     end
-    send_threshold(1'b1, 8'd3, 19'h40000);
-    send_threshold(1'b1, 8'd4, 19'h00001);
+    send_threshold(1'b1, 8'd3, 1'b0, 18'h20000);
+    send_threshold(1'b1, 8'd4, 1'b1, 18'h00001);
     send_threshold(1'b1, 8'd5);
     send_load(4'(REPLICA_COUNT - 1), 1024);
     send_descriptor(1'b1, 1'b0, 4'(REPLICA_COUNT - 1), 6'd2, 16'd1);
@@ -508,6 +517,22 @@ module control_tb #(
     send_descriptor(1'b0, 1'b1, 4'd0, 6'd1, 16'd7);
     expect_drained("field limits");
 
+    // Monitor bits: each channel's own bit, set and cleared, and kept over a setting with a reserved bit
+    send_threshold(1'b0, 8'd7);
+    send_threshold(1'b1, 8'd6, 1'b1);
+    send_descriptor(1'b0, 1'b0, 4'd1, 6'd2, 16'd8);
+    send_descriptor(1'b1, 1'b0, 4'd1, 6'd2, 16'd9);
+    send_threshold(1'b0, 8'd8, 1'b1);
+    send_threshold(1'b1, 8'd9, 1'b0, 18'h00001);
+    send_descriptor(1'b0, 1'b0, 4'd2, 6'd3, 16'd10);
+    send_descriptor(1'b1, 1'b0, 4'd2, 6'd3, 16'd11);
+    send_threshold(1'b1, 8'd10);
+    send_descriptor(1'b0, 1'b0, 4'd3, 6'd4, 16'd12);
+    send_descriptor(1'b1, 1'b0, 4'd3, 6'd4, 16'd13);
+    send_threshold(1'b0, 8'd11);
+    send_descriptor(1'b0, 1'b0, 4'd4, 6'd5, 16'd14);
+    expect_drained("monitor bits");
+
     // Random traffic
     busy_cycles_maximum = 200;
     for (int n = 0; n < 400; n++) begin
@@ -517,9 +542,14 @@ module control_tb #(
     end
     expect_drained("random traffic");
 
-    // Core reset of the minimum length in mid-load, with s_axis_tready high
+    // Core reset of the minimum length in mid-load, with s_axis_tready high and both monitor bits set
     gap_percent = 0;
     ready_percent = 100;
+    send_threshold(1'b0, 8'd30, 1'b1);
+    send_threshold(1'b1, 8'd31, 1'b1);
+    send_descriptor(1'b0, 1'b0, 4'd5, 6'd2, 16'd15);
+    send_descriptor(1'b1, 1'b0, 4'd5, 6'd2, 16'd16);
+    expect_drained("monitor before reset");
     repeat (300) @(posedge clk);
     fork
       send_load(4'd0, 1024);
@@ -531,6 +561,7 @@ module control_tb #(
     ready_percent = 0;
     fork
       begin
+        send_threshold(1'b1, 8'd32, 1'b1);
         send_descriptor(1'b1, 1'b0, 4'd3, 6'd2, 16'd9);
         send_load(4'd0, 1024);
       end
@@ -541,14 +572,15 @@ module control_tb #(
     // An access offered in the first cycle after the reset ends
     send_descriptor(1'b1, 1'b1, 4'd0, 6'd2, 16'd3);
     expect_drained("core reset");
-    send_threshold(1'b1, 8'd40);
+    send_threshold(1'b1, 8'd40, 1'b1);
     send_load(4'd0, 1024);
     send_descriptor(1'b1, 1'b0, 4'd0, 6'd2, 16'd3);
     send_descriptor(1'b0, 1'b0, 4'(REPLICA_COUNT), 6'd2, 16'd3);
     expect_drained("after core reset");
 
-    $display("control bench: %0d descriptors and %0d replica writes checked; sent %0d descriptors, %0d thresholds, %0d loads, %0d dropped packets",
-             descriptors_checked, writes_checked, descriptors_sent, thresholds_sent, loads_sent, dropped_sent);
+    $display("control bench: %0d descriptors (%0d with monitor) and %0d replica writes checked; sent %0d descriptors, %0d thresholds, %0d loads, %0d dropped packets",
+             descriptors_checked, monitor_descriptors, writes_checked, descriptors_sent, thresholds_sent, loads_sent,
+             dropped_sent);
     if (errors == 0) begin
       $display("CONTROL PASS");
     end else begin

@@ -24,6 +24,7 @@ module scheduler_tb;
   logic [5:0]           descriptor_segments = '0;
   logic [15:0]          descriptor_delay = '0;
   logic [7:0]           descriptor_threshold = '0;
+  logic                 descriptor_monitor = 1'b0;
   logic [15:0]          hop_busy;
   logic                 read_start;
   logic                 read_channel;
@@ -64,6 +65,7 @@ module scheduler_tb;
     .descriptor_segments  (descriptor_segments),
     .descriptor_delay     (descriptor_delay),
     .descriptor_threshold (descriptor_threshold),
+    .descriptor_monitor   (descriptor_monitor),
     .hop_busy             (hop_busy),
     .read_start           (read_start),
     .read_channel         (read_channel),
@@ -164,7 +166,20 @@ module scheduler_tb;
   endtask
 
   // DESCRIPTOR STAND-IN
+  // Each descriptor of a scenario gets its own threshold, which names it in the pass tag and at the sweep head,
+  // and a random monitor bit.
   int accepted = 0;
+  int descriptor_count = 0;
+  int sent_channel [256];
+  bit sent_monitor [256];
+
+  function automatic void name_descriptor(int channel);
+    descriptor_threshold = 8'(descriptor_count);
+    descriptor_monitor = 1'($urandom);
+    sent_channel[descriptor_count] = channel;
+    sent_monitor[descriptor_count] = descriptor_monitor;
+    descriptor_count++;
+  endfunction
 
   // Inputs change and handshakes are judged at the falling edge, clear of the rising edge's updates.
   task automatic send(int channel, bit restart, int hop, bit hop_ok, int segments, int delay);
@@ -176,7 +191,7 @@ module scheduler_tb;
     descriptor_hop_ok = hop_ok;
     descriptor_segments = 6'(segments);
     descriptor_delay = 16'(delay);
-    descriptor_threshold = 8'(16 * channel + segments);
+    name_descriptor(channel);
     while (!descriptor_ready) begin
       @(negedge clk);
     end
@@ -187,6 +202,31 @@ module scheduler_tb;
       fail($sformatf("hop_busy[%0d] low in the cycle after the handshake", hop));
     end
   endtask
+
+  // MONITOR BIT
+  // The pass tag and the head sweep of a channel must carry the monitor bit of the descriptor that their threshold names.
+  int tag_monitor_count [2] = '{0, 0};
+  int head_checks = 0;
+
+  function automatic void check_monitor(string place, int channel, logic [7:0] threshold, logic monitor);
+    if (sent_channel[threshold] != channel) begin
+      fail($sformatf("%s: threshold %0d names no descriptor of channel %0d", place, threshold, channel));
+    end else if (monitor !== sent_monitor[threshold]) begin
+      fail($sformatf("%s: monitor %b, descriptor %0d of channel %0d has %b", place, monitor, threshold, channel,
+                     sent_monitor[threshold]));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        if (u_pass_scheduler.segment_ready[c]) begin
+          head_checks++;
+          check_monitor("segment_monitor", c, u_pass_scheduler.segment_threshold[c], u_pass_scheduler.segment_monitor[c]);
+        end
+      end
+    end
+  end
 
   // FORWARD MONITOR
   longint forward_origin = -1;
@@ -206,6 +246,8 @@ module scheduler_tb;
         if (pass_tag[TAG_INVERSE] || pass_tag[TAG_CHANNEL] != read_channel) begin
           fail("forward pass tag does not match the read");
         end
+        check_monitor("forward pass tag", read_channel, pass_tag[TAG_THRESHOLD_HI:TAG_THRESHOLD_LO], pass_tag[TAG_MONITOR]);
+        tag_monitor_count[pass_tag[TAG_MONITOR]]++;
         forward_origin = cycle;
         forward_index = 0;
         forward_channel = read_channel;
@@ -316,7 +358,7 @@ module scheduler_tb;
           if (int'(inverse_output) != output_turn) begin
             fail("output buffers not used in turn");
           end
-          if (pass_tag != {1'b1, inverse_output, 14'd0}) begin
+          if (pass_tag != {1'b0, 1'b1, inverse_output, 14'd0}) begin
             fail("inverse pass tag wrong");
           end
           output_held[inverse_output] = 1'b1;
@@ -435,6 +477,10 @@ module scheduler_tb;
     clears.delete();
     forward_cycles.delete();
     deferred = 0;
+    descriptor_count = 0;
+    foreach (sent_channel[n]) begin
+      sent_channel[n] = -1;
+    end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
@@ -695,6 +741,7 @@ module scheduler_tb;
     descriptor_hop_ok = 1'b1;
     descriptor_segments = 6'd1;
     descriptor_delay = 16'd0;
+    name_descriptor(0);
     while (sent < 40 && stalled < 2000) begin
       if (descriptor_ready) begin
         sent++;
@@ -742,7 +789,11 @@ module scheduler_tb;
     $display("fast_lanes: %0d errors, %0d forward passes", errors, forward_passes);
     scenario_intake_stall();
     $display("intake_stall: %0d errors, %0d descriptors taken before the stall held", errors, stall_taken);
-    $display("%0d events, %0d forward passes, %0d errors", events_seen, forward_passes, errors);
+    $display("%0d events, %0d forward passes, %0d and %0d of them with monitor 0 and 1, %0d cycles of segment_monitor checked, %0d errors",
+             events_seen, forward_passes, tag_monitor_count[0], tag_monitor_count[1], head_checks, errors);
+    if (tag_monitor_count[0] == 0 || tag_monitor_count[1] == 0) begin
+      fail("the forward passes did not carry both monitor values");
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -20,6 +20,7 @@ module interference_detector_tb;
   logic                 count_clear_channel = 1'b0;
   logic [5:0]           count_clear_from = '0;
   logic [1:0][63:0]     blank_mask;
+  logic [1:0]           mask_monitor;
 
   always #0.5 clk = ~clk;
 
@@ -55,7 +56,8 @@ module interference_detector_tb;
     .count_clear         (count_clear),
     .count_clear_channel (count_clear_channel),
     .count_clear_from    (count_clear_from),
-    .blank_mask          (blank_mask)
+    .blank_mask          (blank_mask),
+    .mask_monitor        (mask_monitor)
   );
 
   // REFERENCE
@@ -66,6 +68,7 @@ module interference_detector_tb;
   int reference_count [2][32];
   logic [7:0] reference_history [2][32][64][4];
   logic [63:0] reference_mask [2];
+  logic [1:0]  reference_monitor;
   logic signed [15:0] stored_re [1024];
   logic signed [15:0] stored_im [1024];
 
@@ -120,8 +123,8 @@ module interference_detector_tb;
     end
   endtask
 
-  task automatic run_pass(input int channel, input int segment, input int threshold, input logic buffer,
-                          input int clear_at_end_from);
+  task automatic run_pass(input int channel, input int segment, input int threshold, input logic monitor,
+                          input logic buffer, input int clear_at_end_from);
     logic [7:0] level [64];
     int full;
     int started;
@@ -139,6 +142,7 @@ module interference_detector_tb;
       fft_tag[TAG_CHANNEL] = 1'(channel);
       fft_tag[TAG_SEGMENT_HI:TAG_SEGMENT_LO] = 5'(segment);
       fft_tag[TAG_THRESHOLD_HI:TAG_THRESHOLD_LO] = 8'(threshold);
+      fft_tag[TAG_MONITOR] = monitor;
       if (t == 1023 && clear_at_end_from >= 0) begin
         count_clear = 1'b1;
         count_clear_channel = 1'(channel);
@@ -149,6 +153,22 @@ module interference_detector_tb;
     fft_valid = 1'b0;
     fft_start = 1'b0;
     count_clear = 1'b0;
+
+    // The buffer's mask and monitor bit hold until the cycle after the last output, then change together
+    check_monitor("after the last output");
+    checks++;
+    if (blank_mask[buffer] !== reference_mask[buffer]) begin
+      errors++;
+      $display("ERROR mask of buffer %0d changed before its clear", buffer);
+    end
+    @(negedge clk);
+    reference_monitor[buffer] = monitor;
+    check_monitor("at the mask's clear");
+    checks++;
+    if (blank_mask[buffer] !== '0) begin
+      errors++;
+      $display("ERROR mask of buffer %0d not cleared with its monitor bit", buffer);
+    end
 
     // Reference for this pass
     full = reference_count[channel][segment] == 4;
@@ -175,7 +195,7 @@ module interference_detector_tb;
       @(negedge clk);
       started++;
     end
-    if (started + 1 > longest) longest = started + 1;
+    if (started + 2 > longest) longest = started + 2;
     for (int b = 0; b < 2; b++) begin
       checks++;
       if (blank_mask[b] !== reference_mask[b]) begin
@@ -202,8 +222,17 @@ module interference_detector_tb;
       end
     end
     check_counts();
-    repeat (1024 - started) @(negedge clk);
+    check_monitor("after detection");
+    repeat (1023 - started) @(negedge clk);
   endtask
+
+  function automatic void check_monitor(input string stage);
+    checks++;
+    if (mask_monitor !== reference_monitor) begin
+      errors++;
+      $display("ERROR mask_monitor %b expected %b %s", mask_monitor, reference_monitor, stage);
+    end
+  endfunction
 
   function automatic logic [255:0] u_hist_memory0(input int address);
     return dut.u_hist0.u_macro.memory[address];
@@ -238,23 +267,28 @@ module interference_detector_tb;
   endtask
 
   // SEQUENCE
+  // Monitor is on for two pulses in every four, so the two buffers' bits meet in all four combinations.
   logic buffer = 1'b0;
+  int   pulse_number = 0;
 
   task automatic pulse(input int channel, input int segment, input int threshold, input int hot, input int gain,
                        input int mode = 0, input int clear_at_end_from = -1);
     make_spectrum(segment + channel, hot, 3, gain, mode);
-    run_pass(channel, segment, threshold, buffer, clear_at_end_from);
+    run_pass(channel, segment, threshold, 1'(pulse_number / 2), buffer, clear_at_end_from);
     buffer = ~buffer;
+    pulse_number++;
   endtask
 
   initial begin
     for (int c = 0; c < 2; c++) for (int k = 0; k < 32; k++) reference_count[c][k] = 0;
     reference_mask[0] = '0;
     reference_mask[1] = '0;
+    reference_monitor = 2'b00;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
     check_counts();
+    check_monitor("after reset");
 
     // Four quiet pulses on each channel, then interference from the fifth on
     for (int p = 0; p < 4; p++) begin

@@ -27,6 +27,7 @@ module replica_multiply_tb;
   logic                 inverse_spectrum = 1'b0;
   logic [3:0]           inverse_hop = '0;
   logic [1:0][63:0]     blank_mask = '0;
+  logic [1:0]           mask_monitor = '0;
   logic                 product_valid;
   logic                 product_start;
   logic [15:0]          product_re;
@@ -72,6 +73,7 @@ module replica_multiply_tb;
     .inverse_spectrum (inverse_spectrum),
     .inverse_hop      (inverse_hop),
     .blank_mask       (blank_mask),
+    .mask_monitor     (mask_monitor),
     .spectrum_read    (inverse_read),
     .spectrum_buffer  (inverse_buffer),
     .spectrum_address (inverse_address),
@@ -88,6 +90,7 @@ module replica_multiply_tb;
 
   int errors = 0;
   int checks = 0;
+  int kept = 0;
   logic signed [15:0] spectrum_re [2][1024];
   logic signed [15:0] spectrum_im [2][1024];
   logic signed [15:0] replica_re [16][1024];
@@ -169,8 +172,9 @@ module replica_multiply_tb;
     replica_write = 1'b0;
   endtask
 
-  // One inverse pass; writes to another hop run alongside, as a replica load would
-  task automatic inverse_pass(input int buffer, input int hop, input int other_hop);
+  // One inverse pass; writes to another hop run alongside, as a replica load would. The other buffer's mask and
+  // monitor bit change at random meanwhile, as the detector's next forward pass would change them.
+  task automatic inverse_pass(input int buffer, input int hop, input int other_hop, input bit monitor);
     int cycle;
     int bin;
     @(negedge clk);
@@ -179,6 +183,7 @@ module replica_multiply_tb;
     inverse_hop = 4'(hop);
     blank_mask[buffer] = {$urandom, $urandom} & {$urandom, $urandom};
     blank_mask[buffer][0] = 1'b0;
+    mask_monitor[buffer] = monitor;
     @(negedge clk);
     inverse_start = 1'b0;
     inverse_spectrum = 1'(~buffer);
@@ -194,7 +199,10 @@ module replica_multiply_tb;
         end
       end else begin
         logic [31:0] expected;
-        expected = expected_product(buffer, hop, bin, blank_mask[buffer][bin / 16]);
+        expected = expected_product(buffer, hop, bin, blank_mask[buffer][bin / 16] && !monitor);
+        if (blank_mask[buffer][bin / 16] && monitor) begin
+          kept++;
+        end
         if (product_valid !== 1'b1 || product_start !== (cycle == INPUT_LATENCY) || {product_re, product_im} !== expected) begin
           errors++;
           if (errors < 10) $display("ERROR bin %0d cycle %0d: valid %b start %b product %h expected %h",
@@ -206,6 +214,8 @@ module replica_multiply_tb;
       replica_write_hop = 4'(other_hop);
       replica_write_address = 8'($urandom);
       replica_write_data = {$urandom, $urandom, $urandom, $urandom};
+      blank_mask[1 - buffer] = {$urandom, $urandom};
+      mask_monitor[1 - buffer] = 1'($urandom);
       @(negedge clk);
       cycle++;
     end
@@ -220,11 +230,17 @@ module replica_multiply_tb;
     load_replica(2);
     load_replica(5);
     load_replica(7);
-    inverse_pass(0, 2, 4);
-    inverse_pass(1, 5, 3);
-    inverse_pass(0, 7, 6);
-    $display("replica_multiply_tb: %0d checks, %0d errors", checks, errors);
-    if (errors == 0 && checks == 3 * 1099) $display("PASS");
+    inverse_pass(0, 2, 4, 1'b0);
+    inverse_pass(1, 5, 3, 1'b0);
+    inverse_pass(0, 7, 6, 1'b0);
+
+    // Monitor on: masked sub-bands keep their bins, then each buffer blanks again with monitor off
+    inverse_pass(1, 2, 4, 1'b1);
+    inverse_pass(0, 5, 3, 1'b1);
+    inverse_pass(1, 7, 6, 1'b0);
+    inverse_pass(0, 2, 4, 1'b0);
+    $display("replica_multiply_tb: %0d checks, %0d errors, %0d masked bins kept by monitor", checks, errors, kept);
+    if (errors == 0 && checks == 7 * 1099 && kept > 0) $display("PASS");
     else $display("FAIL");
     $finish;
   end

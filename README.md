@@ -9,6 +9,14 @@ threshold setting, with which a channel flags interference without removing it; 
 database. Release 1.2, a power recovery on release 1.1's database, meets every bar and margin goal but misses its
 power goal (73.85 mW against 73.4 mW), which stays open.
 
+**Release 2.0, the next base, is in progress.** Release 1.1's monitor bit is now folded into the sources: rtl/,
+model/, tb/ and tests/ hold what release 1.1's patch made of release 1.0's (the patch applied with `patch -s -p1` and
+the malformed and monitor cases generated again, as its make target did), and design.json runs the monitor case after
+the malformed one (`+test=malformed +next=monitor`). Release 1.1's patch and the configurations of releases 1.1 and 1.2
+have left the head; releases 1.0, 1.1 and 1.2 are rebuilt from their commit of record, d47a942, by `make releases`.
+Until release 2.0 is built and signed off, the figures below are those of releases 1.0 to 1.2 at their commits of
+record, not of the head.
+
 ![Final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_final.png)
 
 The picture shows the final routed database of run `closure_rel1` (macros in blue, flops in yellow, other cells in
@@ -283,18 +291,11 @@ view for each of SS, TT and FF, the abstract LEF, the netlist without fill and t
 against the lane table, the LEF against the pin plan), and `make views-check-bad` shows each of those checks failing on
 its bad input. The design is flat, so its sign-off timing is the flat timing of the final database.
 
-Release 1.1 is built by `make monitor-gds` into `build/monitor`: the patched copy of the sources (`make monitor-src`),
-its synthesis (`monitor-synth`), the cone patch (`monitor-patch`), and the ECO stages patch, repair and finish on
-`build/flow/6_final.odb`, each rerun only when its inputs change (eco/README.rst). `make monitor-views` and `make
-monitor-views-check` write and check release 1.1's hand-off views in `build/monitor/flow/views`, and `make
-monitor-checks` runs the project's own checks on its database.
-
-Release 1.2 is built by `make power-gds` into `build/power` from release 1.1's final database: the clock-gate plan
-(`make power-plan`), the power stage, release 1.1's extraction and repair, the functional slack table, the slew and
-shift-mode hold repair, the threshold swaps and the finish (eco/README.rst). `make power-views`, `make
-power-views-check`, `make power-checks` and `make power-image` do for release 1.2 what their release 1.1 twins do.
-`make power-report` writes the power report of a sign-off run and its database (`POWER_SIGNOFF` and `REPORT_FLOW`,
-default release 1.1's).
+Releases 1.0, 1.1 and 1.2 are rebuilt by `make releases`: it extracts commit d47a942 into build/releases/d47a942
+and runs that commit's own `make signoff-all` there (about four hours). `make releases-synth` runs it only as far as
+release 1.0's synthesis and prints the netlist's MD5. The locked limits are not found from that folder, so the
+sign-off command reports their lock item as not applicable there. `make power-report` writes the power report of a
+sign-off run and its database (`POWER_SIGNOFF` and `REPORT_FLOW`).
 
 ## Tools
 
@@ -308,9 +309,8 @@ the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 writes, the unit benches, the SAT proof of the twiddle multiplier's zero carry bits and its failing case, the
 equivalence proof of the mutated total_low load, the four-state reset check and its failing case, the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the flow through placement with `signoff run --early` on the
-placed database, and the floorplan and scan check with its failing case. For release 1.1 it applies the patch and runs
-the patched model tests, control, scheduler and spectral unit benches, and the sign-off command's lock, design and
-bench checks of the ECO configuration. For release 1.2 it runs the test of the clock-gate plan finder (tests/eco).
+placed database, the floorplan and scan check with its failing case, and the test of the clock-gate plan finder
+(tests/eco).
 
 The steps run side by side within `CI_THREADS` threads (default 8). The flow through placement takes half of them and
 the function checks share the other half, with two threads for each sign-off run and unit bench and one for each other
@@ -325,9 +325,6 @@ flow of a run of record on 8 threads, gave 25 passed, 0 failed in 1,117 s, with 
 flow would not shorten it. An earlier clean clone with `CI_THREADS=8` took 952 s, and the serial script 2,030 s
 (commit 22f219d).
 
-`make signoff` rebuilds releases 1.0, 1.1 and 1.2, runs the sign-off command on release 1.2's configuration
-(`SIGNOFF_FLAGS`, default `-j 7`) and the project's own checks on its database (`make power-checks`). `make
-signoff-releases` runs the configurations of releases 1.0 and 1.1 one after the other (`RELEASE_SIGNOFF_FLAGS`,
-default `-j 4`) and their own checks. `make signoff-all` runs both from one commit, the second as soon as the 1.2 stage
-has begun, and records release 1.2's figures (schedule in the section Release 1.2). These take hours and are not part
-of CI. `make checks-cases` shows each own script failing on its bad input.
+`make signoff` builds the head to GDS, runs the sign-off command on signoff/kermesite_pc.toml (`SIGNOFF_THREADS`,
+default 8; `SIGNOFF_FLAGS` passes `--record` or `--release`) and the project's own checks on the same database
+(`make checks`). It takes hours and is not part of CI. `make checks-cases` shows each own script failing on its bad input.
