@@ -50,6 +50,16 @@ synth -top $top -run fine:check -noabc
 opt
 
 # CLOCK GATES
+# clockgate takes no register whose synchronous reset overrides its enable, which would keep a hold multiplexer on
+# a free-running leaf. Such a register is rewritten with the enable over the reset and a gate that opens for either.
+techmap -map [file dirname [info script]]/sync_reset_gate_map.v
+simplemap
+opt_expr
+# clockgate groups registers by the enable net as connected, without resolving aliases, so the merged enables are
+# cleaned up first or every flop forms a group of its own.
+opt_merge
+opt_clean
+
 # Test enables are tied low here; the scan step joins them to scan_enable.
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 opt_clean
