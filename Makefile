@@ -24,7 +24,7 @@ define content_stamp
 endef
 
 synth: $(FLOW_BUILD)/1_synth.v
-floorplan: $(FLOW_BUILD)/6_power.odb
+floorplan: $(FLOW_BUILD)/6_spare.odb
 place: $(FLOW_BUILD)/9_place.odb $(FLOW_BUILD)/reports/timing_place.txt
 cts: $(FLOW_BUILD)/10_cts.odb
 groute: $(FLOW_BUILD)/11_groute.odb
@@ -41,7 +41,7 @@ $(FLOW_BUILD)/lib/libraries.done: $(STAMPS)/setup.sum
 	tclsh flow/setup.tcl > $(LOGS)/0_setup.log 2>&1
 	touch $@
 
-$(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(FLOW_CONFIG) flow/synth.tcl flow/clock_gate_map.v \
+$(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(FLOW_CONFIG) flow/synth.tcl flow/clock_gate_map.v flow/sync_reset_gate_map.v \
 		$(FLOW_BUILD)/lib/libraries.done FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sum
@@ -78,7 +78,13 @@ $(STAMPS)/power.sum: $(FLOW_BUILD)/5_pins.odb $(FLOW_CONFIG) flow/power.tcl FORC
 $(FLOW_BUILD)/6_power.odb: $(STAMPS)/power.sum
 	$(OPENROAD) flow/power.tcl > $(LOGS)/6_power.log 2>&1 || (tail -20 $(LOGS)/6_power.log; false)
 
-$(STAMPS)/global.sum: $(FLOW_BUILD)/6_power.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/global_place.tcl FORCE
+$(STAMPS)/spare.sum: $(FLOW_BUILD)/6_power.odb $(FLOW_CONFIG) flow/spare_cells.tcl FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/6_spare.odb: $(STAMPS)/spare.sum
+	$(OPENROAD) flow/spare_cells.tcl > $(LOGS)/6_spare.log 2>&1 || (tail -20 $(LOGS)/6_spare.log; false)
+	@grep "^spare:" $(LOGS)/6_spare.log
+
+$(STAMPS)/global.sum: $(FLOW_BUILD)/6_spare.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/global_place.tcl FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/7_global.odb: $(STAMPS)/global.sum
 	$(OPENROAD) flow/global_place.tcl > $(LOGS)/7_global.log 2>&1 || (tail -20 $(LOGS)/7_global.log; false)
@@ -300,5 +306,6 @@ floorplan-check: $(FLOW_BUILD)/9_place.odb
 
 floorplan-check-bad: $(FLOW_BUILD)/9_place.odb
 	! FLOORPLAN_CASE=tests/floorplan_check/cases/rotated_macro.tcl $(OPENROAD) tests/floorplan_check/floorplan_check.tcl
+	! FLOORPLAN_CASE=tests/floorplan_check/cases/spare_on_chain.tcl $(OPENROAD) tests/floorplan_check/floorplan_check.tcl
 
 FORCE:

@@ -17,11 +17,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set site_width 0.054
-set rail_pitch 0.54
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $rail_pitch) * $rail_pitch}]
+# Release 1.0's core is kept while the netlist fills it within the bounds of the starting utilization check, so
+# that its macro places, pins, channels and grid stay. Outside them the core is sized again.
+set core_width 195.696
+set core_height 391.500
+set kept_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$kept_utilization < 0.515 || $kept_utilization > 0.525} {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set site_width 0.054
+  set rail_pitch 0.54
+  set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width * $aspect_ratio / $rail_pitch) * $rail_pitch}]
+  puts "floorplan: release 1.0's core would be [format %.1f [expr {100 * $kept_utilization}]]% full, sized again"
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%%)" $cell_area $macro_area \
   $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
