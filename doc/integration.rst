@@ -277,6 +277,27 @@ folder (``build/monitor/flow``).
 
 The chains of release 1.1 hold 9,876 flops in all.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries 57 groups of spare cells for metal-only changes, about one for each 36 um square of
+the core that has standard-cell rows. Every placed standard cell has a whole group within 30 um, measured from the cell's
+centre to the farthest corner of the group's outline (27.57 um at worst). A group holds two scan flops (SDFHx1), a clock
+gate (ICGx1), INVx1, INVx3, BUFx2, BUFx4f, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI22x1, XOR2x2 and AO22x1, all LVT, with
+its own tie-high and tie-low.
+
+- The spare instances are named ``spare_gN_*``. Their inputs are on the group's tie nets (``spare_gN_logic_high`` and
+  ``spare_gN_logic_low``) and their outputs are open, so they appear in the netlist and the GDS but drive nothing.
+- The spare flops and gates have their clock pins on the tie-low. They take no clock power, and a timing tool lists the
+  114 spare flops as registers without a clock.
+- The spare flops are on no scan chain, so the chain table is the same with them as without them.
+
+A metal-only change cuts the tie from each spare input that it uses, routes the input to its new driver and routes the
+output to its loads. A spare flop is clocked by cutting its ``CLK`` from the tie-low and routing it to the nearest
+``clk_core`` leaf net, or to a leaf clock gate's output when the register needs that gate's enable. Skew and hold at that
+leaf are then judged again on the extracted layout. A spare flop brought into use stays off the scan chains unless the
+change also stitches it in, which changes the chain table.
+
 Power
 -----
 

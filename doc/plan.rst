@@ -407,6 +407,64 @@ east to west, so M7 straps of 0.544 um at a 10.8 um pitch join them. Signals use
 only. The IR check feeds each rail over the footprints of 16 um bumps on a 50 um array per rail, which the integration notes
 give as the chip's bump plan.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a later change of function or timing can be made in the metal layers alone. They
+stand in groups of 16 cells, which the spare cell stage (``flow/spare_cells.tcl``) places and fixes (FIRM) after the
+power grid and before global placement, so that placement and legalisation work around them.
+
+- The stage lays a grid of 36 um tiles over the core and puts one group in each tile that has standard-cell rows, on
+  the free two-row span nearest the tile's centre. A span is free where tapcell left rows and no tap stands, so no group
+  lies over a macro, in a halo or on a tap.
+- Where a point of the rows is still more than 30 um from every group, the stage adds a group at the free place nearest
+  to it.
+- The distance from a cell to a group is measured in a straight line from the cell's centre to the farthest corner of
+  the group's outline, so that every cell of the group lies within it. Every placed standard cell must have a whole
+  group within 30 um by that measure, and the floorplan check measures it on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Groups
+     - 57 (56 from the grid, 1 added under DL1)
+   * - Cells
+     - 912, each group about 4.4 x 0.54 um
+   * - Groups by area
+     - 15 and 16 in the south and north horizontal channels, 9, 9 and 8 in the vertical channels of the south,
+       middle and north macro rows
+   * - Worst distance over the rows, before placement
+     - 27.73 um (row centre lines sampled every 1.08 um)
+   * - Worst distance over the placed cells
+     - 27.57 um
+
+Each group stands on two rows. All cells are LVT, with none of the fractional drives that placement keeps out.
+
+- Lower row: two scan flops (SDFHx1), one clock gate (ICGx1), one tie-low and one tie-high.
+- Upper row: INVx1, INVx3, BUFx2, BUFx4f, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI22x1, XOR2x2 and AO22x1.
+
+Every input is on a tie cell of its own group and every output is open. The NAND and AOI inputs are on the tie-high, and
+every other input is on the tie-low, including the clock, data, SE and SI pins of the flops and the clock, enable and
+test enable pins of the gate. The tie nets are dont_touch, so that repair does not give each spare input a tie of its
+own. The spare instances are named ``spare_gN_*`` and their tie nets ``spare_gN_logic_high`` and ``spare_gN_logic_low``.
+The scan stitch, the setup check in CI, the clock tree stage and the floorplan check find them by that name.
+
+The spare flops and the spare gate have their clock pins on the group's tie-low, not on a ``clk_core`` leaf. On a leaf
+each group would add two flop clock pins and one gate clock pin to the tree. From the TT Liberty tables that is about
+4.5 fJ a cycle (0.49 fF and about 1.1 fJ of internal energy for each flop, 2.27 fF and 0.6 fJ for the gate), or about
+0.26 mW at 1 GHz for 57 groups before the leaf wires. That is about an eighth of the 2.02 mW that release 2.0 must save.
+The 171 extra sinks would also stand where the grid puts them rather than where the leaf clustering would, which adds
+load and wire to up to 57 leaf drivers and skew that the tree must balance. On a tie they cost no clock power and no
+skew. The spare flops stay out of the scan chains.
+
+A metal-only change cuts the tie from each input that it needs, routes the input to its new driver and routes the
+output to its loads. A spare flop that is brought into use has its ``CLK`` cut from the tie and routed to the nearest
+``clk_core`` leaf net, or to the output of a leaf clock gate when the new register needs that gate's enable. Its skew
+and hold are then judged again on the extracted layout, since it adds a pin to a leaf that was balanced without it.
+
 Clocking
 ~~~~~~~~
 

@@ -38,7 +38,9 @@ if {$unmatched} {
 
 # UNCONSTRAINED ENDPOINTS
 # scan_enable is left free in the flow, so the scan enables of flops and clock gates are the one expected kind of
-# unconstrained endpoint, with scan inputs that are still open before the chains are stitched.
+# unconstrained endpoint, with scan inputs that are still open before the chains are stitched. The spare flops and
+# spare clock gates have their clock pins on a tie, so check_setup lists them as unclocked. They are known by name,
+# and any other unclocked register fails.
 estimate_parasitics -placement
 set check_file $build_dir/reports/ci_check_setup.txt
 sta::redirect_file_begin $check_file
@@ -48,12 +50,23 @@ set channel [open $check_file r]
 set check_lines [split [read $channel] \n]
 close $channel
 set scan_pins 0
+set spare_pins 0
 set problems {}
 set section ""
 foreach line $check_lines {
   if {[regexp {^Warning: (.*)$} $line -> section]} continue
   set name [string trim $line]
   if {$name eq ""} continue
+  if {[string match "*unclocked*" $section] || [string match "*unconstrained endpoints*" $section]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set cell [get_cells -of_objects $pin]
+      if {[string match spare_* [get_name $cell]] && [regexp {^(SDF|ICG)} [get_property $cell ref_name]]} {
+        incr spare_pins
+        continue
+      }
+    }
+  }
   if {[string match "*unconstrained endpoints*" $section]} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
@@ -69,6 +82,7 @@ foreach line $check_lines {
   lappend problems "$section: $name"
 }
 puts "ci: $scan_pins scan enable and open scan input pins left untimed in the flow"
+puts "ci: $spare_pins pins of spare flops and spare clock gates unclocked"
 foreach problem [lrange $problems 0 19] {
   puts "ci: $problem"
 }

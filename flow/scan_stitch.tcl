@@ -46,9 +46,15 @@ foreach {domain port} {core clk_core lane0 rx_clk0 lane1 rx_clk1} {
   }
 }
 
+# Spare flops have their clock on a tie and stay off the chains.
 set chains_by_domain {core {} lane0 {} lane1 {}}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+    continue
+  }
   if {![dict exists $flop_domain [$inst getName]]} {
     error "scan: [$inst getName] is clocked from no clock mux"
   }
@@ -234,5 +240,13 @@ foreach inst [$block getInsts] {
 if {$open_inputs} {
   error "scan: $open_inputs scan inputs left open"
 }
+foreach inst $spare_flops {
+  set net [[$inst findITerm SI] getNet]
+  set group [regsub {_[a-z0-9]+$} [$inst getName] {}]
+  if {$net eq "NULL" || ![string match ${group}_logic_* [$net getName]]} {
+    error "scan: spare flop [$inst getName] is not on its own tie"
+  }
+}
+puts "scan: [llength $spare_flops] spare flops left off the chains"
 puts "scan: 18 chains stitched"
 write_stage 7_stitch

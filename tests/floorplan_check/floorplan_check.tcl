@@ -210,11 +210,13 @@ item routing-layers [expr {$signal_layer_max eq "M7" && [llength $high_pins] == 
   "signal layers $signal_layer_min to $signal_layer_max; pins above: [llength $high_pins]; signal wires on M8/M9: $high_wires; supply layers: $supply_layers"
 
 # SCAN CHAINS
-# A chain runs from scan_in[i] through SI and QN pins, across buffers and inverters, to scan_out[i].
+# A chain runs from scan_in[i] through SI and QN pins, across buffers and inverters, to scan_out[i]. Spare flops
+# are not counted here; the spare items below keep them off the chains.
 set scan_flops {}
 set open_inputs 0
+set chained {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
       incr open_inputs
@@ -262,6 +264,7 @@ if {$open_inputs > 0} {
     # Each step is the kind of pin (flop or port) and the pin.
     while {[lindex $step 0] eq "flop" && $length <= [llength $scan_flops]} {
       incr length
+      lappend chained [[[lindex $step 1] getInst] getName]
       set step [next_scan_input [[[[lindex $step 1] getInst] findITerm QN] getNet]]
     }
     if {[lindex $step 0] ne "port" || [[lindex $step 1] getName] ne "scan_out\[$chain\]"} {
@@ -272,6 +275,108 @@ if {$open_inputs > 0} {
   item scan-chains [expr {[llength $broken] == 0 && $on_chains == [llength $scan_flops]}] \
     "18 chains, $on_chains of [llength $scan_flops] scan flops on them; broken chains: $broken"
 }
+
+# SPARE GROUPS
+# A group is every instance named spare_gN_*, FIRM, with exactly this mix of masters.
+set spare_mix [lsort {
+  SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+  INVx1_ASAP7_75t_L INVx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L
+}]
+set group_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> number]} {
+    dict lappend group_cells $number $inst
+  }
+}
+set numbers [lsort -integer [dict keys $group_cells]]
+set wrong_mix {}
+set complete {}
+foreach number $numbers {
+  set cells [dict get $group_cells $number]
+  set masters [lsort [lmap inst $cells {[$inst getMaster] getName}]]
+  set loose [lmap inst $cells {expr {[$inst getPlacementStatus] in {FIRM LOCKED} ? [continue] : $inst}}]
+  if {$masters ne $spare_mix || [llength $loose]} {
+    lappend wrong_mix spare_g$number
+    continue
+  }
+  set left Inf
+  set bottom Inf
+  set right -Inf
+  set top -Inf
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  lappend complete [list $number $left $bottom $right $top]
+}
+set numbered [expr {[llength $numbers] > 0 && [lindex $numbers end] == [llength $numbers] - 1}]
+item spare-groups [expr {$numbered && [llength $wrong_mix] == 0}] \
+  "[llength $numbers] groups, numbered from 0 without gaps: $numbered; wrong mix or not fixed: [llength $wrong_mix] [lrange $wrong_mix 0 3]"
+
+# SPARE DISTANCE
+# From the centre of every placed standard cell (taps aside) to the farthest corner of the nearest complete group.
+set worst 0.0
+set worst_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest Inf
+  foreach group $complete {
+    lassign $group number left bottom right top
+    set dx [expr {max(abs($x - $left), abs($x - $right))}]
+    set dy [expr {max(abs($y - $bottom), abs($y - $top))}]
+    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+  }
+}
+item spare-distance [expr {$worst <= 30000}] \
+  [format "worst %.2f um to a whole group (limit 30), from %s" [microns $worst] $worst_cell]
+
+# SPARE PINS
+# Every input is on a tie of its own group, every output but a tie's is open, and no spare flop is on a chain.
+set off_tie {}
+set driven {}
+foreach number $numbers {
+  foreach inst [dict get $group_cells $number] {
+    set is_tie [string match TIE* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set source ""
+        if {$net ne "NULL"} {
+          foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+              set source [[$pin getInst] getName]
+            }
+          }
+        }
+        if {$source ni [list spare_g${number}_tie_low spare_g${number}_tie_high]} {
+          lappend off_tie [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && !$is_tie} {
+        lappend driven [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+item spare-ties [expr {[llength $numbers] > 0 && [llength $off_tie] == 0}] \
+  "spare inputs not on a tie of their own group: [llength $off_tie] [lrange $off_tie 0 3]"
+item spare-outputs [expr {[llength $numbers] > 0 && [llength $driven] == 0}] \
+  "spare outputs on a net: [llength $driven] [lrange $driven 0 3]"
+set spare_chained [lsearch -all -inline -glob $chained spare_*]
+item spare-chains [expr {$open_inputs == 0 && [llength $spare_chained] == 0}] \
+  "spare flops on a chain: [llength $spare_chained] [lrange $spare_chained 0 3]"
 
 puts "floorplan check: $failures failing items"
 if {$failures} {
