@@ -83,10 +83,8 @@ step proofs_bad 1 - - expect_failure env BUILD="$PWD/build/ci/proofs_bad" bash t
 # MODEL AND CASES
 step model_tests 1 - - python3 -m pytest tests/model -q -p no:cacheprovider
 step cases_regenerate 1 - - \
-  bash -c "rm -rf build/ci/cases && python3 model/make_cases.py --output build/ci/cases && diff -r -q -x README.rst -x gate_enables build/ci/cases tests/cases"
+  bash -c "rm -rf build/ci/cases && python3 model/make_cases.py --output build/ci/cases && diff -r -q -x README.rst build/ci/cases tests/cases"
 
-# RELEASE 1.2 STAGE
-step eco_gate_enables 1 - - python3 -m pytest tests/eco -q -p no:cacheprovider
 
 # SCHEDULER
 # Each step runs in its own process group, so that an interrupted CI can stop the whole of every running step. Every
