@@ -5,8 +5,14 @@
 # SETTINGS
 # Leaf clusters, fanouts and the cells of each level; a size list gives each master with the largest pin load in fF
 # that it takes at the start, and the balance steps along the list.
+# Node masters are listed by level from the first node. The second node level inverts, as does the root cell beside
+# the clock mux (flow/cts.tcl), so the trunk repeaters and the first node carry the clock inverted. Each buffer lags
+# the falling edge by 3 to 5 ps at SS, and the two inverted ones then cancel the lag of the others. The inverters
+# stand where their larger input loads a short wire or a strong driver: a CKINVDCx20 at the end of each trunk and
+# node wire made both edges later.
 set tree_settings {
-  max_load 14.0 max_span 40.0 region_fanout 12 node_buffer BUFx24_ASAP7_75t_SL
+  max_load 14.0 max_span 40.0 region_fanout 12
+  node_buffers {BUFx24_ASAP7_75t_SL CKINVDCx16_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   trunk_step 120.0 trunk_buffer BUFx24_ASAP7_75t_SL
   buffer_sizes {BUFx2_ASAP7_75t_SL 3.0 BUFx4f_ASAP7_75t_SL 6.0 BUFx6f_ASAP7_75t_SL 10.0 BUFx8_ASAP7_75t_SL 14.0
     BUFx12f_ASAP7_75t_SL 22.0 BUFx16f_ASAP7_75t_SL 1e9}
@@ -81,6 +87,16 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+proc is_inverter {master} {
+  return [regexp {^(CK)?INV} $master]
+}
+
+# Spare cells are found by name. Their flops and clock gate take the clock pin from a tie cell of their own group, and
+# one met on a clock net stops the build.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_sink {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -109,11 +125,11 @@ proc flatten_gates {root_net} {
   set flattened 0
   foreach parent_pin [clock_loads $root_net] {
     set parent [$parent_pin getInst]
-    if {![is_gate $parent]} continue
+    if {![is_gate $parent] || [is_spare $parent]} continue
     set gated_net [[$parent findITerm GCLK] getNet]
     foreach child_pin [clock_loads $gated_net] {
       set child [$child_pin getInst]
-      if {![is_gate $child]} continue
+      if {![is_gate $child] || [is_spare $child]} continue
       if {[buffered_source [[$child findITerm SE] getNet]] ne [buffered_source [[$parent findITerm SE] getNet]]} {
         error "clock tree: [$child getName] and [$parent getName] have different test enables"
       }
@@ -214,10 +230,16 @@ proc build_leaves {prefix root_net settings} {
   set count 0
   foreach iterm [clock_loads $root_net] {
     set inst [$iterm getInst]
+    if {[is_spare $inst]} {
+      error "clock tree: spare cell [$inst getName] has its clock pin on the $prefix root, not on a tie cell"
+    }
     if {[is_gate $inst]} {
       set gated_net [[$inst findITerm GCLK] getNet]
       set sinks {}
       foreach sink [clock_loads $gated_net] {
+        if {[is_spare [$sink getInst]]} {
+          error "clock tree: spare cell [[$sink getInst] getName] has its clock pin on [$gated_net getName]"
+        }
         if {![is_sink $sink]} {
           error "clock tree: [$inst getName] drives [[$sink getInst] getName], which is no flop or SRAM"
         }
@@ -410,18 +432,18 @@ proc split_region {box splits leaves} {
 # Creates the node's buffer on input_net and its children below it. A region's leaf drivers are shared among
 # region buffers of at most region_fanout loads, each halfway between the region's centre and its own loads. Stacked
 # at the centre, four SLVT BUFx24 at a channel's edge drew the worst static drop of the core (2.8% of VDD).
-proc build_node {prefix node input_net settings} {
+proc build_node {prefix node input_net settings {depth 0}} {
   lassign $node x y children leaves
   if {[llength $children]} {
     lassign [free_point $x $y] x y
     set name ${prefix}_node_$::node_index
     incr ::node_index
-    set buffer [tree_cell [dict get $settings node_buffer] $name $x $y]
+    set buffer [tree_cell [lindex [dict get $settings node_buffers] $depth] $name $x $y]
     set net [tree_net ${name}_clock]
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $net
     foreach child $children {
-      build_node $prefix $child $net $settings
+      build_node $prefix $child $net $settings [expr {$depth + 1}]
     }
     return
   }
@@ -459,6 +481,19 @@ proc build_trunk {prefix root_net x y step repeater} {
   return $net
 }
 
+# Inverters between a net and the first driver above it that is no buffer or inverter
+proc inversions_above {net} {
+  set count 0
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return $count
+    }
+    incr count [is_inverter [[[$driver getInst] getMaster] getName]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # DOMAIN TREE
 # The root net keeps only its driver and the first tree buffer.
 proc build_clock_tree {prefix root_net box splits settings} {
@@ -482,27 +517,39 @@ proc build_clock_tree {prefix root_net box splits settings} {
       [dict get $settings trunk_buffer]]
   }
   build_node $prefix $tree $input_net $settings
+  set inversions [inversions_above [[[lindex $::region_buffers end] findITerm A] getNet]]
+  if {$inversions % 2} {
+    error "clock tree: $prefix inverts its clock $inversions times above the region buffers"
+  }
   puts "clock tree: $prefix has $::node_index node buffers ([join $splits {, }]) and $::region_index region buffers"
 }
 
 # BALANCE
 # At the slow corner, with estimated wires, region buffers and then leaf drivers step one size up when their sinks'
-# mean arrival is more than tolerance ps late against the domain's median, and one size down when early. A driver
-# whose loads see more than max_slew steps up whatever its arrival, and one above 60% of it does not step down. The
-# specification allows 60 ps of clock slew at TT, which is about 88 ps at SS on the same wires (64.3 against 94.4 ps
-# on one leaf net of run tree_v6).
+# mean latency, of the later edge at each sink, is more than tolerance ps late against the domain's median, and one
+# size down when early. A driver whose loads see more than max_slew steps up whatever its arrival, and one above 60%
+# of it does not step down. The specification allows 60 ps of clock slew at TT, which is about 88 ps at SS on the
+# same wires (64.3 against 94.4 ps on one leaf net of run tree_v6).
 # Database names keep the netlist's escaped brackets, as the timer reads them.
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Each edge counts from its own arrival at the clock's source pin, so that the falling edge's half period drops out.
 proc driver_arrival {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set total 0.0
     set count 0
     foreach load [clock_loads [$iterm getNet]] {
-      set total [expr {$total + [get_property [sta_pin $load] arrival_max_rise]}]
+      set pin [sta_pin $load]
+      if {$count == 0} {
+        set source [lindex [get_property [lindex [get_property $pin clocks] 0] sources] 0]
+        set source_rise [get_property $source arrival_max_rise]
+        set source_fall [get_property $source arrival_max_fall]
+      }
+      set total [expr {$total + max([get_property $pin arrival_max_rise] - $source_rise,
+        [get_property $pin arrival_max_fall] - $source_fall)}]
       incr count
     }
     return [expr {$total / $count}]
@@ -750,7 +797,7 @@ proc reorder_chains {placed_dir chain_dir numbers window} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [is_spare $inst]} continue
       set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
       set net [$output getNet]
       if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -783,6 +830,7 @@ proc find_tree_drivers {prefix} {
   set ::region_buffers {}
   set ::leaf_drivers {}
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} continue
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[$block findInst ${name}_pad] ne "NULL"} {

@@ -50,7 +50,9 @@ foreach port {clk_core rx_clk0 rx_clk1} {
 
 # CLK_CORE ROOT BUFFER
 # Left to itself the AO21x2 at the pin drove the first tree buffers 150 um away (260 ps slew, 94 ps at the slow
-# corner). A BUFx24 beside it drives that wire instead; it is no tree buffer kind, so the tree grows below it.
+# corner). An INVx8 beside it drives that wire instead; it is no tree buffer kind, so the tree grows below it. It is
+# the first of the tree's two inversions, and its small input keeps the mux fast: a CKINVDCx20 there cost the mux
+# 21 ps at SS.
 set core_mux [lindex $clock_muxes 0]
 set mux_output [$core_mux findITerm Y]
 set core_clock [$mux_output getNet]
@@ -58,7 +60,7 @@ set root_net [odb::dbNet_create $block core_clock_root]
 $root_net setSigType CLOCK
 $mux_output disconnect
 $mux_output connect $root_net
-set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] core_clock_root_buffer]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster INVx8_ASAP7_75t_SL] core_clock_root_buffer]
 [$root_buffer findITerm A] connect $root_net
 [$root_buffer findITerm Y] connect $core_clock
 lassign [$core_mux getLocation] x y

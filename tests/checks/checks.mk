@@ -6,9 +6,9 @@ CHECKS_DIR := $(if $(CHECK_DIR),$(CHECK_DIR),build/checks)
 CHECKS_OPENROAD := openroad -no_init -exit
 CHECK_TARGETS := check-clock-tree check-threshold-share check-start-utilization check-lane-table check-scan-shift \
 	check-shift-capture
-CHECK_CASE_TARGETS := check-case-clock-tree check-case-clock-tree-late check-case-bounds-tight \
-	check-case-bounds-missing check-case-threshold-share check-case-start-utilization check-case-lane-table \
-	check-case-scan-shift check-case-shift-capture
+CHECK_CASE_TARGETS := check-case-clock-tree check-case-clock-tree-late check-case-clock-tree-fall \
+	check-case-bounds-tight check-case-bounds-missing check-case-threshold-share check-case-start-utilization \
+	check-case-lane-table check-case-scan-shift check-case-shift-capture
 
 .PHONY: checks checks-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
 
@@ -65,6 +65,9 @@ check-case-clock-tree:
 
 check-case-clock-tree-late:
 	$(call run_case,$(CHECKS_OPENROAD) tests/checks/clock_tree.tcl,delayed_clock_pin.tcl,insertion_SS,clock_tree_late)
+
+check-case-clock-tree-fall:
+	$(call run_case,$(CHECKS_OPENROAD) tests/checks/clock_tree.tcl,slow_falling_edge.tcl,insertion_fall_SS,clock_tree_fall)
 
 # Release 1.0's rising insertion at SS (338.4 ps) passes 350 and misses a bounds file that asks for 330.
 check-case-bounds-tight:

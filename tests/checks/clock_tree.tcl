@@ -34,8 +34,9 @@ item tree_$corner [expr {$tree_cells > 0}] "$tree_cells buffers and inverters on
 # SINKS
 # Latency is an edge's arrival at a sink less the same edge's arrival at the clk_core pin, so the source latency
 # drops out, and the SDC's OCV derates are removed. The largest late arrival gives the insertion delay, and skew is
-# that less the smallest early arrival. The tree holds buffers only, so every latency must lie within half a period.
-# One outside it means an edge came through an inversion or not at all, and the sink counts as not measured.
+# that less the smallest early arrival. The tree inverts an even number of times, so every latency must lie within
+# half a period. One outside it means an edge came through an odd number of inversions or not at all, and the sink
+# counts as not measured.
 unset_timing_derate
 set edges {rise fall}
 foreach edge $edges {
@@ -110,8 +111,9 @@ foreach sink $sinks {
 close $table
 
 # FIGURES
-# Every clk_core sink (flops and SRAM clock pins) captures on the rising edge, so the insertion and skew bounds apply
-# to it. The falling edge is measured on the same basis and printed for the timing views, without a bound.
+# Every clk_core sink (flops and SRAM clock pins) captures on the rising edge, so the skew bound applies to it. The
+# falling edge is held to the same insertion bound, because the clock gates' latches open on it, and its skew is
+# printed without a bound.
 proc extreme {sinks index order} {
   return [lindex [lsort -real -$order -index $index $sinks] 0]
 }
@@ -121,6 +123,7 @@ foreach edge {rising falling} late_index {2 4} suffix {"" _fall} {
   set earliest [extreme $sinks $early_index increasing]
   set insertion [lindex $latest $late_index]
   set skew [expr {$insertion - [lindex $earliest $early_index]}]
+  set insertion_of($edge) $insertion
   set ranges {}
   foreach kind {flop sram} {
     set group [lmap index [lsearch -all -index 1 $sinks $kind] {lindex $sinks $index}]
@@ -131,13 +134,27 @@ foreach edge {rising falling} late_index {2 4} suffix {"" _fall} {
   set insertion_text [format "%.1f ps %s, at %s" $insertion $basis [lindex $latest 0]]
   set skew_text [format "%.1f ps %s, from %.1f at %s to %.1f at %s" $skew $basis \
     [lindex $earliest $early_index] [lindex $earliest 0] $insertion [lindex $latest 0]]
+  item insertion${suffix}_$corner [expr {$insertion <= $insertion_limit($corner)}] \
+    [format "%s (limit %g); %s ps" $insertion_text $insertion_limit($corner) [join $ranges ", "]]
   if {$edge eq "rising"} {
-    item insertion_$corner [expr {$insertion <= $insertion_limit($corner)}] \
-      [format "%s (limit %g); %s ps" $insertion_text $insertion_limit($corner) [join $ranges ", "]]
     item skew_$corner [expr {$skew <= $skew_limit($corner)}] [format "%s (limit %g)" $skew_text $skew_limit($corner)]
   } else {
-    note "insertion_fall_$corner $insertion_text; [join $ranges {, }] ps"
     note "skew_fall_$corner $skew_text"
   }
 }
+
+# DUTY CYCLE
+# Distortion is the falling edge's late latency less the rising edge's at the same sink.
+set distortions {}
+foreach sink $sinks {
+  lappend distortions [list [expr {[lindex $sink 4] - [lindex $sink 2]}] [lindex $sink 0]]
+}
+set distortions [lsort -real -index 0 $distortions]
+set total 0.0
+foreach entry $distortions {
+  set total [expr {$total + [lindex $entry 0]}]
+}
+note [format "distortion_%s %.1f ps between the insertion delays; %.1f at %s to %.1f at %s, mean %.1f" $corner \
+  [expr {$insertion_of(falling) - $insertion_of(rising)}] {*}[lindex $distortions 0] {*}[lindex $distortions end] \
+  [expr {$total / [llength $distortions]}]]
 finish "$check $corner"
