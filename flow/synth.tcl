@@ -60,7 +60,11 @@ opt_expr
 opt_merge
 opt_clean
 
-# Test enables are tied low here; the scan step joins them to scan_enable.
+# Test enables are tied low here; the scan step joins them to scan_enable. The result stream's pin and skid
+# registers keep their multiplexers: their enables follow m_axis_tready, which arrives 550 ps after the mean clock,
+# and a gate checks its enable a leaf earlier than a flop checks D (-114 ps at the tree stage when they were gated).
+# clockgate works on whole modules only, so those registers lose their enables first.
+dffunmap -ce-only w:u_result_output.output_beat w:u_result_output.skid_beat %u %ci1 {t:$_*DFF*} %i
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 opt_clean
 
