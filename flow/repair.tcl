@@ -50,6 +50,35 @@ foreach {cell port} [list $tie_high_cell H $tie_low_cell L] {
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
 
+# PLACEMENT REPEATERS
+# Timing-driven global placement sizes its repeaters for slew alone and keeps them, and most stay to the end with far
+# more slack than they need (release 1.1: 1,834 of BUFx3 to BUFx10 with over 100 ps at every corner, 0.6 mW). Those
+# with 100 ps of setup slack at this stage step down to BUFx2 of the same flavour, unless that takes the slew on
+# their net past 240 ps, three quarters of the slow corner's 320 ps limit. Stepping every one down gave repair_design
+# 244 slew misses to mend with 505 new buffers, for more cell area than it saved.
+set stepped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match place* [$inst getName]] || ![regexp {^BUFx(3|4f|5|6f|10|12f|16f|24)_} [$master getName]]} continue
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set slack [get_property $output slack_max]
+  if {![string is double -strict $slack] || $slack < 100.0} continue
+  $inst swapMaster [[ord::get_db] findMaster [regsub {^BUFx[0-9]+f?_} [$master getName] BUFx2_]]
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew > 240.0} {
+    $inst swapMaster $master
+    incr kept
+  } else {
+    incr stepped
+  }
+}
+puts "repair: $stepped placement repeaters with 100 ps of setup slack stepped down to BUFx2, $kept kept for slew"
+estimate_parasitics -placement
+
 # ELECTRICAL AND SETUP REPAIR
 repair_design
 estimate_parasitics -placement
