@@ -98,3 +98,10 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_enable and test_mode low"
+
+# POWER
+# Release 2.0 must bring the workload power of release 1.1 (75.42 mW, run eco_monitor) down by at least 10% of its
+# logic power, as release 1.2 was asked to.
+[[goal]]
+figure = "power_mw"
+max = 73.4

@@ -67,7 +67,7 @@ check-case-clock-tree-late:
 	$(call run_case,$(CHECKS_OPENROAD) tests/checks/clock_tree.tcl,delayed_clock_pin.tcl,insertion_SS,clock_tree_late)
 
 check-case-clock-tree-fall:
-	$(call run_case,$(CHECKS_OPENROAD) tests/checks/clock_tree.tcl,slow_falling_edge.tcl,insertion_fall_SS,clock_tree_fall)
+	$(call run_case,$(CHECKS_OPENROAD) tests/checks/clock_tree.tcl,slow_falling_edge.tcl,insertion_fall_SS distortion_SS mean_insertion_SS,clock_tree_fall)
 
 # Release 1.0's rising insertion at SS (338.4 ps) passes 350 and misses a bounds file that asks for 330.
 check-case-bounds-tight:

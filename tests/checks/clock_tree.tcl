@@ -154,7 +154,18 @@ set total 0.0
 foreach entry $distortions {
   set total [expr {$total + [lindex $entry 0]}]
 }
-note [format "distortion_%s %.1f ps between the insertion delays; %.1f at %s to %.1f at %s, mean %.1f" $corner \
-  [expr {$insertion_of(falling) - $insertion_of(rising)}] {*}[lindex $distortions 0] {*}[lindex $distortions end] \
-  [expr {$total / [llength $distortions]}]]
+set worst [expr {max(abs([lindex $distortions 0 0]), abs([lindex $distortions end 0]))}]
+item distortion_$corner [expr {$worst <= $distortion_limit}] [format \
+  "%.1f ps at worst (limit %g); %.1f ps between the insertion delays; %.1f at %s to %.1f at %s, mean %.1f" $worst \
+  $distortion_limit [expr {$insertion_of(falling) - $insertion_of(rising)}] {*}[lindex $distortions 0] \
+  {*}[lindex $distortions end] [expr {$total / [llength $distortions]}]]
+
+# MEAN INSERTION
+# Both edges stay within the insertion bound only if their mean leaves room for the distortion, so the slow corner
+# holds the mean to a bound of its own.
+if {$corner eq "SS"} {
+  set mean [expr {($insertion_of(rising) + $insertion_of(falling)) / 2}]
+  item mean_insertion_SS [expr {$mean <= $mean_insertion_limit}] \
+    [format "%.1f ps, mean of the two edges' insertion delays (limit %g)" $mean $mean_insertion_limit]
+}
 finish "$check $corner"

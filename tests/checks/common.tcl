@@ -36,6 +36,8 @@ proc stop {check name detail} {
 array set insertion_limit {SS 350.0 TT 350.0 FF 350.0}
 array set skew_limit {SS 80.0 TT 80.0 FF 80.0}
 set lane_margin 25.0
+set distortion_limit 10.0
+set mean_insertion_limit 345.0
 set bounds_source "the defaults"
 
 if {[info exists ::env(CHECK_BOUNDS)]} {
@@ -55,7 +57,8 @@ if {[info exists ::env(CHECK_BOUNDS)]} {
   }
   if {[catch {
     foreach corner {SS TT FF} {
-      foreach value [list $insertion_limit($corner) $skew_limit($corner) $lane_margin] {
+      foreach value [list $insertion_limit($corner) $skew_limit($corner) $lane_margin $distortion_limit \
+          $mean_insertion_limit] {
         if {![string is double -strict $value]} {
           error "$bounds_source sets a bound to '$value'"
         }

@@ -309,8 +309,8 @@ the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 writes, the unit benches, the SAT proof of the twiddle multiplier's zero carry bits and its failing case, the
 equivalence proof of the mutated total_low load, the four-state reset check and its failing case, the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the flow through placement with `signoff run --early` on the
-placed database, the floorplan and scan check with its failing case, and the test of the clock-gate plan finder
-(tests/eco).
+placed database, and the floorplan and scan check with its two failing cases (a rotated macro, a spare flop on a
+chain).
 
 The steps run side by side within `CI_THREADS` threads (default 8). The flow through placement takes half of them and
 the function checks share the other half, with two threads for each sign-off run and unit bench and one for each other
