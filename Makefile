@@ -29,7 +29,7 @@ place: $(FLOW_BUILD)/9_place.odb $(FLOW_BUILD)/reports/timing_place.txt
 cts: $(FLOW_BUILD)/10_cts.odb
 groute: $(FLOW_BUILD)/11_groute.odb
 route: $(FLOW_BUILD)/12_route.odb
-eco: $(FLOW_BUILD)/13_eco.odb
+eco: $(FLOW_BUILD)/13_shift.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 bumps: signoff/bumps.toml
@@ -142,7 +142,21 @@ $(FLOW_BUILD)/13_eco.odb: $(STAMPS)/eco.sum
 	@grep "^eco:\|DRT-0199" $(LOGS)/13_eco.log | tail -3
 	@grep -A12 "^# route:" $(LOGS)/13_eco.log | head -12
 
-$(STAMPS)/final.sum: $(FLOW_BUILD)/13_eco.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/report_stage.tcl \
+# Shift mode is timed on the routed database: its stream and lane inputs count from the mean scan_clk arrival, which
+# the functional repair does not see. Hold is mended at each failing register pin within its functional setup slack.
+$(STAMPS)/shift.sum: $(FLOW_BUILD)/13_eco.odb $(FLOW_SDC) constraints/shift.sdc $(FLOW_CONFIG) flow/corners.tcl \
+		flow/report_stage.tcl eco/extract.tcl eco/func_slack.tcl eco/shift_hold.tcl eco/route_near.tcl FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/13_shift.odb: $(STAMPS)/shift.sum
+	cp $(FLOW_BUILD)/13_eco.odb $@
+	ECO_DATABASE=$@ $(OPENROAD) eco/extract.tcl > $(LOGS)/13_shift_extract.log 2>&1 || \
+		(tail -20 $(LOGS)/13_shift_extract.log; false)
+	ECO_DATABASE=$@ $(OPENROAD) eco/func_slack.tcl > $(LOGS)/13_shift_slack.log 2>&1 || \
+		(tail -20 $(LOGS)/13_shift_slack.log; false)
+	ECO_DATABASE=$@ $(OPENROAD) eco/shift_hold.tcl > $(LOGS)/13_shift.log 2>&1 || (tail -20 $(LOGS)/13_shift.log; false)
+	@grep "^eco:" $(LOGS)/13_shift.log | tail -8
+
+$(STAMPS)/final.sum: $(FLOW_BUILD)/13_shift.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/report_stage.tcl \
 		flow/finish.tcl FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sum

@@ -3,10 +3,16 @@
 source flow/config.tcl
 source flow/corners.tcl
 source $platform_dir/liberty_suppressions.tcl
-load_corners $build_dir/3_repair.odb
+set database $build_dir/3_repair.odb
+set parasitics $build_dir/2_route.spef
+if {[info exists ::env(ECO_DATABASE)]} {
+  set database $::env(ECO_DATABASE)
+  set parasitics [file rootname $database].spef
+}
+load_corners $database
 load_timing
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/2_route.spef
+  read_spef -corner $corner $parasitics
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -3,7 +3,13 @@ source flow/corners.tcl
 source flow/report_stage.tcl
 source $platform_dir/liberty_suppressions.tcl
 source eco/route_near.tcl
-load_corners $build_dir/3_repair.odb
+set database $build_dir/3_repair.odb
+set parasitics $build_dir/2_route.spef
+if {[info exists ::env(ECO_DATABASE)]} {
+  set database $::env(ECO_DATABASE)
+  set parasitics [file rootname $database].spef
+}
+load_corners $database
 load_timing
 set_routing_layers -clock M6-M7
 set block [ord::get_db_block]
@@ -12,15 +18,13 @@ set report_dir $build_dir/reports
 # EXTRACTED PARASITICS
 # The extraction after the stage's routing; the few nets that repair changed since take estimates from it.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/2_route.spef
+  read_spef -corner $corner $parasitics
 }
 
 # SLEW AND SHIFT MODE HOLD
-# The enable cells of the new gates read condition nets that can run far from them, so slew and capacitance are
-# repaired first, 20% under the limits; the limits are the same in both modes. The stream and lane inputs are timed
-# in shift from the mean scan_clk arrival, so a leaf that the new gates make a few ps later loses that much hold on
-# them, which the functional repair does not see. OpenSTA clocks no register behind a gate whose SE is held at 1, so
-# only ungated registers are judged here; the gated ones were repaired in functional mode. Hold keeps 8 ps in hand.
+# Slew and capacitance are repaired first, 20% under the limits, which are the same in both modes. The stream and
+# lane inputs are timed in shift from the mean scan_clk arrival, which the functional repair does not see. Hold keeps
+# 8 ps in hand.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set before [dict create]
@@ -165,7 +169,9 @@ set channel [open $report_dir/eco_shift_added.txt w]
 puts -nonewline $channel [join [lmap inst $new_cells {string cat [$inst getName] \n}] ""]
 close $channel
 global_route -end_incremental
-route_again_near $new_cells $report_dir/eco_shift_drc.rpt
+if {[llength $new_cells]} {
+  route_again_near $new_cells $report_dir/eco_shift_drc.rpt
+}
 check_placement -verbose
 global_connect
-write_db $build_dir/3_repair.odb
+write_db $database
