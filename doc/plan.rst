@@ -468,10 +468,14 @@ and hold are then judged again on the extracted layout, since it adds a pin to a
 Clocking
 ~~~~~~~~
 
-``clk_core`` enters at the south edge, where its clock mux and a root buffer stand. One repeater carries it up the middle
-of the core to the centre, where an H-tree starts. The first node splits the core into a south and a north half, the next
-level splits each half into four quarters, and the last into four regions of about 49 x 49 um, so 32 regions in all. Every
-node is an SLVT BUFx24 at the centre of its part. Clock nets that meet no register (the trunk, the H-tree and the region
+``clk_core`` enters at the south edge, where its clock mux and a root inverter (INVx8) stand. One repeater carries it up
+the middle of the core to the centre, where an H-tree starts. The first node splits the core into a south and a north half,
+the next level splits each half into four quarters, and the last into four regions of about 49 x 49 um, so 32 regions in
+all. The nodes are SLVT BUFx24 at the centre of their part, except the second level, which is a CKINVDCx16. The clock is
+therefore inverted from the root to the second level and upright again below it. A non-inverting buffer passes the
+rising edge faster than the falling one, and in release 1.1 the stack of BUFx24 from the pin put the falling edge 29 ps
+behind the rising edge at SS (368.5 against 339.4 ps). With the two inversions the stages between them carry the
+inverted clock and their lag cancels, and the INVx8 root is a stage fewer than the BUFx24 it replaced. Clock nets that meet no register (the trunk, the H-tree and the region
 nets) route on M6 and M7, whose resistance per um is about 60% of M4's and M5's.
 
 Each region has one or more region buffers, each driving at most 12 leaf drivers and standing halfway between the region's
@@ -481,10 +485,11 @@ gates or buffers). An ungated group gets a buffer. A clock gate's flops are clus
 cluster past the first, with the same enables. A gate behind another gate (the FFT's nested gates) moves up beside its
 parent and takes the AND of both enables. Each latch opens while its own clock is low and both share ``scan_enable``, so
 the single gate passes the same clock pulses. Every flop and SRAM clock pin therefore sees the same stages from the pin:
-the mux, the root buffer, the repeater, three H-tree nodes, a region buffer and a leaf driver (a buffer or a gate).
+the mux, the root inverter, the repeater, three H-tree nodes, a region buffer and a leaf driver (a buffer or a gate).
 
-The region buffers and leaf drivers are then sized toward the median arrival at the slow corner, once on placement
-estimates when the tree is built and again on the extracted wires after routing. A driver that stays early at its smallest
+The region buffers and leaf drivers are then sized toward the median arrival at the slow corner, each judged by the
+later of its two edges, once on placement estimates when the tree is built and again on the extracted wires after
+routing. A driver that stays early at its smallest
 size gets a pad buffer, and none is sized down below a clock slew of about 60 ps at SS, so that the 60 ps limit at TT
 holds. The core scan chains are reordered
 after the tree so that the next flop shares the leaf net whenever one of the next 12 flops of the placed order does,
@@ -528,11 +533,15 @@ clk_core insertion and skew
 
 The specification bounds skew at 80 ps and insertion delay at 350 ps from the ``clk_core`` pin, over flops and SRAM clock
 pins, at every corner. The farthest sinks are about 460 um from the pin, and at SS every SLVT buffer stage costs 25 to
-50 ps with its wire. The path from the pin has eight stages: the clock mux (about 30 ps), the root buffer (30), the
+50 ps with its wire. The path from the pin has eight stages: the clock mux (about 30 ps), the root inverter (15), the
 trunk repeater and the first H-tree node (about 50 each over their 100 um), two more H-tree levels (45 to 60 each), the
 region buffer (35 to 60) and the leaf driver (30 to 50). That is about 330 ps at SS with routed wires, so the tree keeps
 only 20 ps in hand and skew must come from sizing, not from padding the early branches. Clock nets above the leaves
 route on M6 and M7 (about 12 ohm/um) to keep the wire share down.
+
+Both edges are held to the 350 ps bound, because the clock gates' latches open on the falling edge. The two edges can
+only both meet it if their mean leaves room for the distortion between them, so the own check bounds the mean at 345 ps
+at SS and the distortion at any sink at 10 ps.
 
 IR drop
 ~~~~~~~
