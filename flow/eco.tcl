@@ -26,12 +26,14 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 35 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
-# A net that the repair split keeps the detailed wires of the whole net, which can run onto pins that are no longer
-# its own, and extraction then stops (ODB-0390 on net _005362_ in the first release 2.0 run). Those wires go here,
-# so the repair and balance below time these nets without their wires; every net is routed again at the end.
+# A net that the repair split or whose cell it resized keeps detailed wires that can run onto pins that are no longer
+# its own or have moved, and extraction then stops (ODB-0390 on net _005362_ in the first release 2.0 run). Those
+# wires go here, so the repair and balance below time these nets without their wires; every net is routed again at
+# the end.
 set split_nets [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -40,7 +42,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: wires of [dict size $split_nets] nets split by the slew repair removed before extraction"
+puts "eco: wires of [dict size $split_nets] nets changed by the slew repair removed before extraction"
 
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
