@@ -29,7 +29,7 @@ place: $(FLOW_BUILD)/9_place.odb $(FLOW_BUILD)/reports/timing_place.txt
 cts: $(FLOW_BUILD)/10_cts.odb
 groute: $(FLOW_BUILD)/11_groute.odb
 route: $(FLOW_BUILD)/12_route.odb
-eco: $(FLOW_BUILD)/13_shift.odb
+eco: $(FLOW_BUILD)/13_slew.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 bumps: signoff/bumps.toml
@@ -156,7 +156,14 @@ $(FLOW_BUILD)/13_shift.odb: $(STAMPS)/shift.sum
 	ECO_DATABASE=$@ $(OPENROAD) eco/shift_hold.tcl > $(LOGS)/13_shift.log 2>&1 || (tail -20 $(LOGS)/13_shift.log; false)
 	@grep "^eco:" $(LOGS)/13_shift.log | tail -8
 
-$(STAMPS)/final.sum: $(FLOW_BUILD)/13_shift.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/report_stage.tcl \
+$(STAMPS)/slew.sum: $(FLOW_BUILD)/13_shift.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/clock_tree.tcl \
+		flow/clock_slew.tcl eco/route_near.tcl FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/13_slew.odb: $(STAMPS)/slew.sum
+	$(OPENROAD) flow/clock_slew.tcl > $(LOGS)/13_slew.log 2>&1 || (tail -20 $(LOGS)/13_slew.log; false)
+	@grep "^clock slew:" $(LOGS)/13_slew.log | tail -8
+
+$(STAMPS)/final.sum: $(FLOW_BUILD)/13_slew.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/report_stage.tcl \
 		flow/finish.tcl FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sum
