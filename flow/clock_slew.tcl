@@ -45,13 +45,21 @@ read_sdc $::env(FLOW_SDC)
 # routed again.
 if {[llength $resized]} {
   global_route -start_incremental
+  # The tree's cells are held FIRM from the tree stage on, so the resized ones are freed for the legalizer.
   set held {}
   foreach inst [$block getInsts] {
-    if {$inst in $resized || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+    set status [$inst getPlacementStatus]
+    if {$inst in $resized} {
+      lappend held [list $inst $status]
+      $inst setPlacementStatus PLACED
+    } elseif {$status in {PLACED FIRM}} {
+      lappend held [list $inst $status]
+      $inst setPlacementStatus LOCKED
+    }
   }
+  set_placement_padding -global -left 1 -right 1
   detailed_placement
+  set_placement_padding -global -left 0 -right 0
   foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
