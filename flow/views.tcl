@@ -31,7 +31,13 @@ read_spef $build_dir/6_final.spef
 # them only with SE at 0, so every gate is open through shift as before. scan_enable then takes the tester's budget
 # of the other scan ports, only so that the gates' SE pins count as constrained; no check is left behind them.
 set gate_case {
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+# Spare flops keep SE on their group's tie-low and are left out.
+set shift_enables {}
+foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+  if {[string match spare_* [get_full_name $cell]]} continue
+  lappend shift_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+}
+set_case_analysis 1 $shift_enables
 set_disable_timing -from CLK -to SE [get_cells -filter "ref_name =~ ICG*" *]
 set_disable_timing -from CLK -to ENA [get_cells -filter "ref_name =~ ICG*" *]
 }

@@ -27,13 +27,20 @@ proc plain {name} {
 }
 
 set instances [dict create]
+# Spare flops stay off the chains by design (doc/plan.rst, Spare cells), so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   dict set instances [plain [$inst getName]] $inst
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+note "$spare_flops spare flops left out of the chain count"
 
 set files [lsort [glob -nocomplain $chain_dir/chain_*.txt]]
 if {[llength $files] != 18} {

@@ -46,15 +46,20 @@ proc evaluate {expression values} {
   return [expr "($tcl_expression) ? 1 : 0"]
 }
 
+# Spare flops have SE on their group's tie-low and are never shifted (doc/plan.rst, Spare cells).
 set masters {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match SDF* $master]
+  } elseif {[string match SDF* $master]} {
     lappend scan_flops $inst
     dict set masters $master 1
   }
 }
+note "$spare_flops spare flops left out"
 set wrong {}
 foreach master [dict keys $masters] {
   set function [liberty_next_state $master]

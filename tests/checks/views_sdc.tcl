@@ -39,6 +39,12 @@ if {![info exists ::env(VIEW_CHECK_MODE)]} {
     incr failures $count
     set after [string range $output [string first "NOTE reading constraints" $output] end]
     set messages [regexp -all -line -inline {^(?:Warning|Error).*$} $after]
+    # The spare flops' clock pins are on ties (doc/plan.rst, Spare cells); that count of unclocked pins, and no
+    # other, is expected.
+    if {[regexp -line {^NOTE spare flops ([0-9]+)$} $output -> spares]} {
+      set messages [lsearch -all -inline -not -exact $messages \
+        "Warning: There are $spares unclocked register/latch pins."]
+    }
     item messages_$mode [expr {[llength $messages] == 0}] \
       "warnings and errors from reading the constraints on: [llength $messages] [lrange $messages 0 2]"
     if {$status && $count == 0} {
@@ -58,6 +64,7 @@ foreach liberty [corner_liberty SS] {
 }
 read_verilog $view_dir/kermesite_pc.v
 link_design kermesite_pc
+puts "NOTE spare flops [llength [get_cells -quiet -filter {ref_name =~ SDF*} spare_*]]"
 read_spef $view_dir/kermesite_pc.spef
 
 set channel [open $view_dir/kermesite_pc_$mode.sdc]
