@@ -261,3 +261,61 @@ are below.
      - the goals of ``signoff/kermesite_pc_power.toml`` and tests/checks/bounds/release_1.2.tcl; in run
        ``power_record`` setup +12.6 ps, hold +6.2 ps, clock-pin slew 53.1 ps, insertion 339.5 ps, skew 58.2 ps
        and lane margin 35.4 ps, all inside them
+
+Release 2.0
+-----------
+
+The plan for the release 2.0 base was read in the same way against the requirements, the plan and the state of
+releases 1.1 and 1.2 before the work started. Its cases B1 to B6 are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - At SS on the own check's basis release 1.1 reaches 339.4 ps rising and 368.5 ps falling. Inverting stages
+       share the delay between the edges without shortening it, so both would land near 354 ps, and the rising
+       edge would fail too. The balance step read rising arrivals only.
+     - serious
+     - An INVx8 root and a CKINVDCx16 at the second H-tree level, so the stages between them carry the inverted
+       clock; the root inverter is one stage where the buffer was two. The balance step reads the later edge. The
+       own check bounds the falling edge at 350 ps, the distortion at 10 ps and the mean of the edges at 345 ps.
+     - the own clock-tree check on release 2.0's database and ``check-case-clock-tree-fall``
+   * - B2
+     - Only release 1.1's design description ran the monitor case; after the fold no run would set bit 9, and a
+       mutant that drops the monitor mask would pass.
+     - serious
+     - design.json runs ``+test=malformed +next=monitor``.
+     - the bench and mutants items of release 2.0's sign-off run; the mutants draw of CI on the fold commit caught
+       ``u_control_input.monitor[0]`` stuck at 0 in that run
+   * - B3
+     - CI's release 1.1 step would apply the patch to sources that already hold it; patch exits 1 and five steps
+       fail.
+     - serious
+     - The fold commit removes release 1.1's and 1.2's CI steps, configurations, design description and pending
+       row.
+     - CI on the fold commit ca81def (19 passed)
+   * - B4
+     - With every fractional drive on the dont_use lists, XNOR2x2 is smaller and lighter on its inputs than
+       XNOR2x1, so no setting moves the 6,134 XNOR2x2 to a cheaper cell.
+     - serious
+     - Line S's XNOR and XOR rows stay out. The budget made before the first trial is in runs/base_2.0.rst.
+     - that budget, and the power goal of the run of record
+   * - B5
+     - Either choice of spare clock breaks a script: CI's setup check, the tree builder or the floorplan check's
+       chain item.
+     - minor
+     - Spare clocks are on their group's tie-low. The setup check, the tree builder, the scan stitch and the
+       floorplan check find spare cells by name, each shown failing once on a bad input.
+     - CI's flow checks and the floorplan check with its case ``spare_on_chain``
+   * - B6
+     - No record gave the MD5 of a release 1.0 synthesis netlist, so a later rebuild could not be compared.
+     - minor
+     - ``make releases-synth`` extracted d47a942 and synthesized release 1.0.
+     - its netlist's MD5, 6c9933036843070e457af4d9fa63c0c2, equal to that of run ``power_record``'s release 1.0
+       netlist (README, Release 2.0)

@@ -9,27 +9,108 @@ threshold setting, with which a channel flags interference without removing it; 
 database. Release 1.2, a power recovery on release 1.1's database, meets every bar and margin goal but misses its
 power goal (73.85 mW against 73.4 mW), which stays open.
 
-**Release 2.0, the next base, is in progress.** Release 1.1's monitor bit is now folded into the sources: rtl/,
-model/, tb/ and tests/ hold what release 1.1's patch made of release 1.0's (the patch applied with `patch -s -p1` and
-the malformed and monitor cases generated again, as its make target did), and design.json runs the monitor case after
-the malformed one (`+test=malformed +next=monitor`). Release 1.1's patch and the configurations of releases 1.1 and 1.2
-have left the head; releases 1.0, 1.1 and 1.2 are rebuilt from their commit of record, d47a942, by `make releases`.
-Until release 2.0 is built and signed off, the figures below are those of releases 1.0 to 1.2 at their commits of
-record, not of the head.
+Release 2.0 is the next base: release 1.1's function folded into the sources and built again from the RTL on release
+1.0's outline, with the power fixes at their cause, both clock edges under the insertion bound, and spare cells for
+metal-only changes.
 
-![Final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_final.png)
+![Release 2.0 final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_2.0.png)
 
-The picture shows the final routed database of run `closure_rel1` (macros in blue, flops in yellow, other cells in
-green, clock tree cells in red), drawn by flow/layout_image.py from an outline dump; doc/images/layout_place.png is an
-earlier placed one.
+The picture shows the final routed database of release 2.0's run of record (macros in blue, flops in yellow, other
+cells in green, clock tree cells in red), drawn by flow/layout_image.py from an outline dump. The spare cell groups
+show as short yellow and red strips in the channels between the macros. doc/images/layout_final.png is release 1.0's.
 
-**The design is signed off at release 1.0 and at release 1.1.** For release 1.0, run `closure_rel1` built the flow of
+## Release 2.0
+
+**Release 2.0 is not signed off: its workload power goal is open.** Its run of record, `base_2_0`, built the head
+in a clean clone beside the folder of the locked limits, from an empty build folder, with `make signoff
+SIGNOFF_FLAGS=--record` (8 threads). The misses on the way were fixed as they appeared, each in a commit of its own,
+and the build went on from the stage that the fix touched, with earlier stages reused where their inputs' content was
+unchanged (runs/base_2.0.rst gives the commits and the times). The final sign-off run, at commit ab79581, gave
+**SIGNOFF OPEN** for `kermesite_pc`, 27 passed, `lock` passed, and one open item, the power goal on the pending list
+(73.778 mW against 73.4 mW). Every locked limit passes. The first sign-off run on the same build, before the clock slew
+stage, had failed the clock-pin slew limit (76.4 ps at TT on 63 pins) and the power goal.
+
+The project's own checks pass on the final database. The scan shift and shift capture checks first failed on it,
+because they counted the spare flops as chain flops; with the spare flops counted apart (commit 729ffd2) they pass.
+`make views` wrote the hand-off views from the same database, and `make views-check` read them back with 0 failing
+items once the shift SDC left the spare flops' SE pins alone (commit 729ffd2). `signoff run --release` was not run on
+release 2.0: with the power goal open it cannot pass.
+
+What changed from release 1.1 (runs/base_2.0.rst gives each fix with the line of release 1.1's power report that asked
+for it):
+
+- Release 1.1's monitor bit is in rtl/, model/, tb/ and tests/, its patch applied as its make target applied it, and
+  design.json runs the monitor case after the malformed one (`+test=malformed +next=monitor`).
+- Synthesis gates registers with a synchronous reset and an enable, with no hold multiplexer left: 190 gates in place
+  of 121. The result stream's pin and skid registers keep their multiplexers, since their enables follow
+  `m_axis_tready`.
+- Placement repeaters with 100 ps of setup slack step down to BUFx2 where their net's slew allows (1,496 of 1,925).
+- The clk_core tree inverts twice (an INVx8 root and CKINVDCx16 at the second H-tree level), so that both edges stay
+  under 350 ps, and the balance step reads the later edge.
+- 57 groups of 16 spare cells stand on a 36 um grid, placed FIRM before global placement, every standard cell within
+  30 um of a whole group (doc/plan.rst and doc/integration.rst, Spare cells).
+- Two stages on the routed database close the last misses: shift-mode hold at the register pins within their
+  functional setup slack (42 cells), and clock-pin slew (31 region and leaf drivers stepped up).
+
+| Target | Limit or goal | Release 2.0 (`base_2_0`) | Release 1.1 (`eco_monitor`) | Release 1.2 (`power_record`) |
+|---|---|---|---|---|
+| Workload power at TT (goal) | at most 73.4 mW | **73.778 mW, open** | 75.416 mW | 73.852 mW |
+| Logic power: clock network, registers, combinational | (reported) | 5.660, 6.286, 6.220 mW | 5.823, 7.764, 6.214 mW | 5.615, 6.482, 6.140 mW |
+| Throughput, bench run `throughput` | at most 2,048 cycles per segment | 2,048 | 2,048 | 2,048 |
+| Bench runs on RTL, gate simulation | all pass | 12 of 12 (monitor case included); 24 of 24 | 12 of 12; 24 of 24 | the same |
+| Line and branch coverage | 90% each | 99.87% and 98.93% | 99.87% and 98.93% | the same |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | the same |
+| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +9.9 ps | +12.4 ps | +12.6 ps |
+| Hold, both modes, SS/TT/FF | slack at least 0 | +1.3 ps | +4.3 ps | +6.2 ps |
+| Port skew, clk_core | 50 ps | 17.9 ps (SS) | 22.9 ps | 22.6 ps |
+| Clock-pin slew at TT | 60 ps | 54.9 ps | 53.1 ps | 53.1 ps |
+| Data slew | Liberty's (0.32 ns at SS) | 0.2557 ns | 0.3006 ns | 0.3095 ns |
+| clk_core insertion, rising edge, SS / TT / FF | 350 ps | 341.3 / 282.2 / 252.2 ps | 339.4 / 280.7 / 251.9 ps | 339.5 / 280.7 / 252.0 ps |
+| clk_core insertion, falling edge, SS / TT / FF | 350 ps | 348.5 / 287.7 / 257.1 ps | 368.5 / 303.8 / 271.5 ps | 368.6 ps at SS |
+| Mean of the two edges at SS; distortion at the sinks, SS / TT / FF | 345 ps; 10 ps | 344.9 ps; 9.8 / 6.6 / 5.7 ps | 353.9 ps; 30.7 / 23.5 / 19.7 ps | |
+| clk_core skew, SS / TT / FF | 80 ps | 58.3 / 54.1 / 52.7 ps | 56.9 / 51.9 / 52.7 ps | 58.2 / 53.4 / 53.1 ps |
+| Lane margin to +/-60 ps, SS and FF | 25 ps | 40.8 ps | 35.4 ps | 35.4 ps |
+| SLVT share | at most 32% | 6.56% | 7.58% | 5.72% |
+| Starting utilization | 51.5 to 52.5% | 51.72% (release 1.0's core) | release 1.0's | release 1.0's |
+| Die area (outline goal) | at most 79,200 um2 | 79,170 um2 | 79,170 um2 | 79,170 um2 |
+| Static IR drop per rail | 2% | VDD 1.31%, VSS 1.47% | VDD 1.30%, VSS 1.47% | the same |
+| Spare cells: groups; worst distance to a whole group | 30 um | 57 groups of 16; 27.55 um (placed database) | none | none |
+| DRC, LVS, router markers | clean | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
+| Register equivalence with the RTL | every register | 10,070 of 10,070 | 10,070 of 10,070 | 10,070 of 10,070 |
+| Cells after synthesis; cell area | (reported) | 69,476; 11,298 um2 | 72,501 (release 1.1's patch); 11,232 um2 | 11,267 um2 |
+
+Release 2.0's figures come from the final sign-off run of `base_2_0` (recorded in runs/signoff.csv with `--record`)
+and from the project's own checks on the same database. Hold at +1.3 ps (FF, functional mode) is the thinnest margin of
+the release, and the insertion figures leave 1.5 ps (falling edge at SS) and 0.1 ps (mean) to their bounds.
+
+Open and weak points of release 2.0:
+
+- The power goal, 73.778 mW against 73.4 mW (signoff/pending). Logic power fell 1.64 mW from release 1.1's, where
+  2.02 mW was needed; the fixes that release 1.1's power report asked for were budgeted at 1.2 to 1.7 mW before the
+  first trial. The clk_core tree's 94 H-tree and region buffers now take 2.29 mW (2.04 mW in release 1.1), the largest
+  share left. The next attempt sizes region and leaf drivers for power within the insertion and skew bounds, and
+  narrows the enable of `u_control_input.buffer_data[0]` (line K, about 0.04 mW).
+- `signoff run --release` was not run, since it allows nothing open.
+- The run of record was not one uninterrupted make: fixes went in while it ran (runs/base_2.0.rst). A rebuild of the
+  head from an empty folder has not been run in one piece.
+- The own checks were run on the final database with the scripts of commit 729ffd2, after the run's own `make checks`
+  had failed scan shift and shift capture on the spare flops.
+- `make releases` was run as far as release 1.0's synthesis only (`make releases-synth`): its netlist's MD5,
+  6c9933036843070e457af4d9fa63c0c2, equals that of release 1.0's netlist in run `power_record`.
+
+## Earlier releases
+
+Releases 1.0, 1.1 and 1.2 are rebuilt from their commit of record, d47a942, with `make releases`. Their
+sections below give their figures and runs as recorded at that commit.
+
+Releases 1.0 and 1.1 are signed off. For release 1.0, run `closure_rel1` built the flow of
 commit 7dba2d9 from an empty build folder (`make gds`, 8 threads), and the whole `signoff` run on its final database
 gave SIGNOFF PASS with nothing pending (runs/signoff_closure.rst). The project's own checks (`make checks`) pass on the
 same database. Release 1.1 and its run `eco_monitor` are in the section Release 1.1 below. The design is flat, so its
 sign-off timing is the flat timing of the final database.
 
-## Targets and results of release 1.0
+
+### Targets and results of release 1.0
 
 All figures come from run `closure_rel1` (flow of commit 7dba2d9), from the whole `signoff run` on its final database
 (recorded in runs/signoff.csv) and from the project's own scripts (`make checks`) on the same database. Release 1.1's
@@ -64,7 +145,7 @@ are in its own section.
 SRAM timing rests on the macros' typical-only views (derated by 10% either way), so paths through a macro are
 estimates, and so is SRAM power.
 
-## Release 1.0
+### Release 1.0
 
 Closed:
 
@@ -93,7 +174,7 @@ Open and weak points, none of them a sign-off miss:
 The release run (`signoff run --release`) on the same database also gave SIGNOFF PASS, and every figure in the table
 above reads the same in it (runs/release_1.0.rst).
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is release 1.0 with the monitor bit: bit 9 of the threshold word, cleared by core reset, taken by each
 descriptor with its threshold. With monitor at 1 the detector flags every segment that it would blank on TUSER[1] and
@@ -160,7 +241,7 @@ Open and weak points of release 1.1 (runs/eco_monitor.rst):
 - The first goal for nets routed again (450) left out the router's neighbour reroutes and was missed in a trial
   (498); the goal was set to 540 with that reason before the run of record.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 is to lower the workload power of release 1.1 without a change of function or of the margins: at most
 73.4 mW on the locked workload run (release 1.1: 75.42 mW, of which 55.5 mW is the specification's SRAM estimate), with
@@ -273,8 +354,8 @@ as `FLOW_BUILD`, so two rules name one file); the checks build nothing there.
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC per mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, fill, GDS and view scripts |
-| `eco/` | release 1.1's ECO (the patch, its design description, the cone finder and the ECO stages) and release 1.2's power recovery (power report, clock-gate plan finder and stages) |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits, pending list |
+| `eco/` | ECO stages on a routed database (cone finder, patch, extraction, repair, shift-mode hold, threshold swaps, finish) and the power report |
+| `signoff/` | sign-off configuration, locked limits, pending list |
 | `tests/` | unit benches, four-state check, floorplan check, the project's own sign-off scripts (`tests/checks`) |
 | `doc/` | plan (specification), interface, integration notes, design review, lane table |
 | `runs/` | run table and run records |
@@ -282,9 +363,10 @@ as `FLOW_BUILD`, so two rules name one file); the checks build nothing there.
 ## Flow
 
 `make gds` builds from the RTL to `build/flow/6_final.gds` through the stages synth, scan, floorplan, macros, pins,
-power, global placement, scan stitching, repair, detailed placement, clock trees (`cts`), global route, detailed route
-(`route`), ECO (`eco`: slew repair, extraction, clock balance and hold and setup repair on the routed database, then a
-full detailed route), fill and final reports (`final`). Each stage reruns when the content of one of its inputs changes.
+power, spare cells, global placement, scan stitching, repair, detailed placement, clock trees (`cts`), global route,
+detailed route (`route`), ECO (`eco`: slew repair, extraction, clock balance and hold and setup repair on the routed
+database, then a full detailed route, and shift-mode hold at the register pins), fill and final reports (`final`).
+Each stage reruns when the content of one of its inputs changes.
 `make views` writes the hand-off views into `build/flow/views`: each mode's SDC with resolved values, a Liberty timing
 view for each of SS, TT and FF, the abstract LEF, the netlist without fill and taps, and copies of the GDS and the SPEF.
 `make views-check` reads them back (the SDC in a fresh OpenSTA session against the sign-off run's slack, the lane arcs
@@ -319,11 +401,12 @@ the same build folder run in turn, because the flow and both floorplan checks sh
 runs share build/xcheck. A step whose prerequisite failed is not run and counts as failed. Each step writes its log in
 build/ci and prints PASS or FAIL with its time when it ends, and the run ends with the counts and the wall time.
 
-`make ci` in a clean clone of commit d47a942, from an empty build folder with `CI_THREADS=6`, beside the release 1.0
-flow of a run of record on 8 threads, gave 25 passed, 0 failed in 1,117 s, with `lock` passed in each sign-off run
-(commit 2ccf36f, beside a release 1.2 trial stage: 25 passed in 1,097 s). The flow sets the time: its global placement runs on one thread for most of its length, so more threads for the
-flow would not shorten it. An earlier clean clone with `CI_THREADS=8` took 952 s, and the serial script 2,030 s
-(commit 22f219d).
+`make ci` in a clean clone of commit 3a18f04, from an empty build folder with `CI_THREADS=6`, beside the run of
+record's flow on 8 threads, gave 18 passed, 0 failed in 1,095 s, with `lock` passed in each sign-off run. At the fold
+commit ca81def it gave 19 passed in 1,089 s (the step of release 1.2's plan finder left later). The flow sets the time:
+its global placement runs on one thread for most of its length, so more threads for the flow would not shorten it.
+CI was not run again locally on the later commits, whose changes lie in the stages after placement, the own checks
+and the documents.
 
 `make signoff` builds the head to GDS, runs the sign-off command on signoff/kermesite_pc.toml (`SIGNOFF_THREADS`,
 default 8; `SIGNOFF_FLAGS` passes `--record` or `--release`) and the project's own checks on the same database
