@@ -46,7 +46,9 @@ In shift mode the hand-off constraints differ from the committed ones in one res
 through an ASAP7 ICG whose SE pin is held at 1, so a plain OpenSTA session leaves every gated register unclocked in shift.
 The hand-off therefore holds SE at 1 on the scan flops alone, leaves the gates' SE pins free, disables the gates' enable
 checks (their Liberty applies them only with SE at 0), and gives ``scan_enable`` the 2 ns tester budget of the other
-scan ports so that the gates' SE pins count as constrained. Every gate is open, as in sign-off.
+scan ports so that the gates' SE pins count as constrained. Every gate is open, as in sign-off. The spare flops keep
+SE on their group's tie-low and are left out of that case analysis, and in functional mode their 114 clock pins are
+the only unclocked register pins that the view check accepts.
 
 ``make views-check`` reads the views back, and ``make views-check-bad`` shows each of its checks failing on a bad input.
 ``SIGNOFF_REPORT`` names the sign-off report whose slack the constraints must reproduce.

@@ -3,7 +3,8 @@ ECO stages
 
 These scripts change a routed database of the head without running the flow again. They start from release 2.0's
 final database, ``build/flow/6_final.odb`` (``ECO_START``), and write into a build folder of their own
-(``FLOW_BUILD``). Release 1.1's monitor bit was made with them on release 1.0's database, and release 1.2's power
+(``FLOW_BUILD``). The flow's own shift-mode hold stage runs ``extract.tcl``, ``func_slack.tcl`` and
+``shift_hold.tcl`` on its routed database (``ECO_DATABASE``). Release 1.1's monitor bit was made with them on release 1.0's database, and release 1.2's power
 stage on release 1.1's; both releases are rebuilt from their commit of record with ``make releases``.
 
 .. list-table::
