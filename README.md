@@ -33,7 +33,8 @@ stage, had failed the clock-pin slew limit (76.4 ps at TT on 63 pins) and the po
 The project's own checks pass on the final database. The scan shift and shift capture checks first failed on it,
 because they counted the spare flops as chain flops; with the spare flops counted apart (commit 729ffd2) they pass.
 `make views` wrote the hand-off views from the same database, and `make views-check` read them back with 0 failing
-items once the shift SDC left the spare flops' SE pins alone (commit 729ffd2). `signoff run --release` was not run on
+items once the shift SDC left the spare flops' SE pins alone (commit 729ffd2), and `make views-check-bad` showed each
+of its three checks failing on its bad input. `signoff run --release` was not run on
 release 2.0: with the power goal open it cannot pass.
 
 What changed from release 1.1 (runs/base_2.0.rst gives each fix with the line of release 1.1's power report that asked
@@ -402,12 +403,11 @@ the same build folder run in turn, because the flow and both floorplan checks sh
 runs share build/xcheck. A step whose prerequisite failed is not run and counts as failed. Each step writes its log in
 build/ci and prints PASS or FAIL with its time when it ends, and the run ends with the counts and the wall time.
 
-`make ci` in a clean clone of commit 3a18f04, from an empty build folder with `CI_THREADS=6`, beside the run of
-record's flow on 8 threads, gave 18 passed, 0 failed in 1,095 s, with `lock` passed in each sign-off run. At the fold
-commit ca81def it gave 19 passed in 1,089 s (the step of release 1.2's plan finder left later). The flow sets the time:
-its global placement runs on one thread for most of its length, so more threads for the flow would not shorten it.
-CI was not run again locally on the later commits, whose changes lie in the stages after placement, the own checks
-and the documents.
+`make ci` in a clean clone of commit b914c5c, from an empty build folder with `CI_THREADS=6`, gave 18 passed, 0
+failed in 1,061 s, with `lock` passed in each sign-off run (commit 3a18f04, beside the run of record's flow: 18 passed
+in 1,095 s; the fold commit ca81def: 19 passed in 1,089 s, with the step of release 1.2's plan finder that left
+later). The flow sets the time: its global placement runs on one thread for most of its length, so more threads for
+the flow would not shorten it. The later commit da0b1c4 changes notes only.
 
 `make signoff` builds the head to GDS, runs the sign-off command on signoff/kermesite_pc.toml (`SIGNOFF_THREADS`,
 default 8; `SIGNOFF_FLAGS` passes `--record` or `--release`) and the project's own checks on the same database
