@@ -10,6 +10,9 @@ module control_input #(
   input  logic         s_axis_tlast,
   output logic         s_axis_tready,
 
+  output logic         descriptor_taken,
+  input  logic         port_credit,
+
   output logic         descriptor_valid,
   input  logic         descriptor_ready,
   output logic         descriptor_channel,
@@ -62,8 +65,13 @@ module control_input #(
   logic        load_release;
   logic        load_hold_next;
 
-  assign s_axis_tready = ready & rst_n;
+  // port_credit is the pass scheduler's count of descriptors taken at the port and not yet finished, against its
+  // limit; descriptor_taken is a beat that the parser will load as a descriptor (a header with TLAST and a segment
+  // count of 1 to 32). rst_n gates the port as the interface's reset: ready is 1 in reset.
+  assign s_axis_tready = ready & port_credit & rst_n;
   assign accept = s_axis_tvalid & s_axis_tready;
+  assign descriptor_taken = accept & port_at_header & s_axis_tlast & (s_axis_tdata[31:28] == TYPE_DESCRIPTOR)
+                          & (s_axis_tdata[21:16] != 6'd0) & (s_axis_tdata[21:16] <= 6'(MAXIMUM_SEGMENTS));
   assign buffer_count_next = buffer_count + 2'(accept) - 2'(pop);
 
   // A replica load header closes the port at once, so no bin enters before its hop is free

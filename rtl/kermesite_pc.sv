@@ -115,8 +115,21 @@ module kermesite_pc
     .rst_out_n (core_lane_rst_n[1])
   );
 
-  assign lane_reset_active[0] = ~core_lane_rst_n[0];
-  assign lane_reset_active[1] = ~core_lane_rst_n[1];
+  // The lane resets assert the core side of their FIFOs at once, as resets. The channel logic reads them as data (a
+  // lane going down), so it takes them two clk_core edges later from a synchronizer, the same in every flop.
+  sync_bit u_core_lane_reset_level0 (
+    .clk   (core_clock),
+    .rst_n (core_rst_n),
+    .d     (~core_lane_rst_n[0]),
+    .q     (lane_reset_active[0])
+  );
+
+  sync_bit u_core_lane_reset_level1 (
+    .clk   (core_clock),
+    .rst_n (core_rst_n),
+    .d     (~core_lane_rst_n[1]),
+    .q     (lane_reset_active[1])
+  );
 
   // LANES
   logic                       capture_valid [2];
@@ -165,6 +178,8 @@ module kermesite_pc
   );
 
   // CONTROL STREAM
+  logic        descriptor_taken;
+  logic        port_credit;
   logic        descriptor_valid;
   logic        descriptor_ready;
   logic        descriptor_channel;
@@ -190,6 +205,8 @@ module kermesite_pc
     .s_axis_tvalid         (s_axis_tvalid),
     .s_axis_tlast          (s_axis_tlast),
     .s_axis_tready         (s_axis_tready),
+    .descriptor_taken      (descriptor_taken),
+    .port_credit           (port_credit),
     .descriptor_valid      (descriptor_valid),
     .descriptor_ready      (descriptor_ready),
     .descriptor_channel    (descriptor_channel),
@@ -239,6 +256,8 @@ module kermesite_pc
     .lane_lock_lost       ({lane_word[1][LANE_LOCK_LOST], lane_word[0][LANE_LOCK_LOST]}),
     .lane_reset_active    ({lane_reset_active[1], lane_reset_active[0]}),
     .written_count        (written_count),
+    .descriptor_taken     (descriptor_taken),
+    .port_credit          (port_credit),
     .descriptor_valid     (descriptor_valid),
     .descriptor_ready     (descriptor_ready),
     .descriptor_channel   (descriptor_channel),

@@ -11,6 +11,8 @@ module pass_scheduler
   input  logic [1:0]           lane_reset_active,
   input  logic [1:0][17:0]     written_count,
 
+  input  logic                 descriptor_taken,
+  output logic                 port_credit,
   input  logic                 descriptor_valid,
   output logic                 descriptor_ready,
   input  logic                 descriptor_channel,
@@ -48,7 +50,8 @@ module pass_scheduler
 
   // Every descriptor owes exactly one final event (a last segment or a terminator). Capping the descriptors whose final
   // event has not left at OPEN_LIMIT, with at most four segments between forward start and release, keeps the event
-  // queue from ever filling, so a terminator never waits for room.
+  // queue from ever filling, so a terminator never waits for room. The cap counts from the descriptor's handshake at
+  // the control port, so that it stops the port and never holds a descriptor that the port has taken.
   localparam int EVENT_DEPTH = 32;
   localparam int OPEN_LIMIT = 28;
 
@@ -89,10 +92,9 @@ module pass_scheduler
   logic [1:0]       clear_request;
   logic [1:0][5:0]  clear_from;
   logic [1:0][15:0] hop_use;
-  logic             descriptor_credit;
   logic             descriptor_accept;
 
-  assign descriptor_ready = descriptor_credit & descriptor_room[descriptor_channel];
+  assign descriptor_ready = descriptor_room[descriptor_channel];
   assign descriptor_accept = descriptor_valid & descriptor_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
@@ -203,20 +205,23 @@ module pass_scheduler
   end
 
   // DESCRIPTOR CREDIT
+  // Descriptors from their handshake at the control port (descriptor_taken) to the hand-off of their final event to
+  // the result logic. The port is open in a cycle only while fewer than OPEN_LIMIT are counted, so at most OPEN_LIMIT
+  // are ever counted, and a descriptor that the port has taken goes on to its queue at once.
   logic [4:0] open_descriptors;
   logic [4:0] open_descriptors_next;
   logic       final_event_taken;
 
   assign final_event_taken = event_valid & event_ready & (event_terminator | event_end_of_sweep);
-  assign open_descriptors_next = open_descriptors + 5'(descriptor_accept) - 5'(final_event_taken);
+  assign open_descriptors_next = open_descriptors + 5'(descriptor_taken) - 5'(final_event_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_descriptors <= 5'd0;
-      descriptor_credit <= 1'b1;
+      port_credit <= 1'b1;
     end else begin
       open_descriptors <= open_descriptors_next;
-      descriptor_credit <= open_descriptors_next < 5'(OPEN_LIMIT);
+      port_credit <= open_descriptors_next < 5'(OPEN_LIMIT);
     end
   end
 

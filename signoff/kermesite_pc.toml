@@ -90,7 +90,7 @@ reason = "asynchronous core reset into its synchronizers in clk_core and in each
 scheme = "reset"
 from = ["rst_rx0_n", "rst_rx1_n"]
 modes = ["func"]
-reason = "asynchronous lane resets into their synchronizers in the lane domain and in clk_core"
+reason = "asynchronous lane resets into their reset synchronizers in the lane domain and in clk_core; in clk_core the synchronizer output resets the read side of the lane FIFO, and the channel logic reads it as data only behind two more clk_core flops (u_core_lane_reset_level0 and 1)"
 
 # SCAN
 [[inserted]]
