@@ -180,8 +180,9 @@ position of the marker sample. Segment k (0 to N - 1) covers samples S + 512k to
 
 Each channel queues up to four descriptors. A descriptor for a channel whose queue is full waits, and the stream stops
 behind it: ``s_axis_tready`` falls within three beats, and nothing behind the waiting descriptor is parsed until it is
-queued. The stream also stops while 28 sweeps wait for their final beat, which only a long result stall can cause. No
-accepted beat is ever lost.
+queued. The stream also stops while 28 descriptors are counted. A descriptor counts from its handshake until the result
+logic starts its last segment or its terminator, so only a long result stall can reach the limit. Every descriptor that
+the port takes goes to its channel's queue at once, unless that queue is full. No accepted beat is ever lost.
 
 Threshold setting, type 2, one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +249,8 @@ N - 1 carries end of sweep. Output sample m (0 to 511) of segment k is range lag
 A marker may arrive while earlier sweeps of the same channel are still running. The new sweep is accepted when it starts no
 more than 512 samples before the end of the previous sweep taken on that channel (S >= S_prev + 512 N_prev) and the previous
 sweep has started (M >= S_prev). Otherwise it ends at once with an error terminator and the previous sweep is unaffected.
-The previous sweep is the last one accepted on that channel since it last went down. A channel holds at most four open
+The previous sweep is the last one accepted on that channel since it last went down. A sweep that ends at its marker
+(invalid hop, overlap rule or open limit) never becomes the previous sweep. A channel holds at most four open
 sweeps (taken, with segments not yet started); a marker that finds four open, which only a long result stall can cause, ends
 its sweep at once with a terminator.
 

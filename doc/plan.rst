@@ -206,7 +206,8 @@ Fixed-point plan
 ----------------
 
 The model (model/) is the reference for every bit, and the RTL matches it exactly. Rounding is always "add half, then shift
-right arithmetically". Saturation clamps to the signed range of the stated width.
+right arithmetically". Saturation clamps to the signed range of the stated width. Every butterfly and twiddle output
+saturates to its width out.
 
 The FFT is the radix-2\ :sup:`2` decimation-in-frequency algorithm. Five stage pairs p = 0 to 4 work on blocks of
 Np = 1024 / 4\ :sup:`p` samples. Within a block, at position i:
@@ -319,8 +320,8 @@ older ones move down and the oldest is dropped, and the count rises by one, up t
 
 When a sweep ends normally, the counts of its channel from segment N up are cleared, so a longer sweep later never compares
 with stale history. When a sweep is cut short after m segments started, the counts from segment m up are cleared, and all
-of them when m is 0. A sweep that ends at its marker (hop, overlap or restart rules) changes no count. The history therefore
-never spans a gap.
+of them when m is 0. A sweep that ends at its marker (hop, overlap, open limit or restart rules) changes no count. Pulses
+that start no sweep, sweeps that end at their marker and a channel going down with no sweep open change no count.
 
 Clocks, resets and modes
 ------------------------
@@ -361,8 +362,9 @@ rises. No ASAP7 scan flop has an asynchronous reset, so the other flops reset sy
 
 - ``rst_core_n`` resets the core and, through one synchronizer in each lane domain, the write side of both FIFOs.
   ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the synchronizer output, so they fall at the assertion.
-- ``rst_rxN_n`` resets lane N and, through a synchronizer in ``clk_core``, the read side of its FIFO. The channel goes
-  down.
+- ``rst_rxN_n`` resets lane N and, through a synchronizer in ``clk_core``, the read side of its FIFO. The channel logic
+  reads that synchronizer's output as data, so it takes it through two more ``clk_core`` flops and every flop of the
+  channel sees the lane reset on the same edge. The channel goes down.
 
 The minimum length of a reset is set by the slowest clock that it must clear. The synchronizer of that domain releases two
 edges after the port, and the synchronous flops behind it need one edge with the reset active. The FIFO pointers of a lane
