@@ -194,7 +194,8 @@ Control and result streams
 --------------------------
 
 - The timing controller sends its first descriptor of a channel with the restart bit set, after the lane is up, and again
-  after any lock loss, lane reset or core reset. A descriptor must reach the block before the marker that it is meant for.
+  after any lock loss, lane reset or core reset. A descriptor's handshake must end before the first unit interval of its
+  marker sample at the lane pins.
 - The video processor pairs sweeps with pulses by the end-of-sweep beats: every descriptor yields exactly one.
 - Both streams are timed against ``clk_core``. Inputs arrive at most 450 ps (control) and 550 ps (result ready) after the
   clock, and outputs must be captured within 450 ps (``s_axis_tready``) and 550 ps (result data) outside the block. These

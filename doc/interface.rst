@@ -182,7 +182,8 @@ Each channel queues up to four descriptors. A descriptor for a channel whose que
 behind it: ``s_axis_tready`` falls within three beats, and nothing behind the waiting descriptor is parsed until it is
 queued. The stream also stops while 28 descriptors are counted. A descriptor counts from its handshake until the result
 logic starts its last segment or its terminator, so only a long result stall can reach the limit. Every descriptor that
-the port takes goes to its channel's queue at once, unless that queue is full. No accepted beat is ever lost.
+the port takes goes to its channel's queue at once, unless the stream has stopped for a full queue. No accepted beat is
+ever lost.
 
 Threshold setting, type 2, one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,6 +359,8 @@ Requests that meet
      - The packet is lost; the control partner is reset with ``rst_core_n`` (Kermesite-PC integration notes)
    * - Core reset in mid-segment
      - ``m_axis_tvalid`` drops at once; the result partner is reset too
+   * - Descriptor handshake within 30 ns after the first unit interval of a marker sample of its channel
+     - That marker or the next takes it
    * - Two markers, one per channel, in the same cycle
      - Independent; each channel has its own queue
    * - Both channels have a segment ready for the same forward slot
