@@ -100,7 +100,7 @@
       "+test=lock_staggered",
       "+test=core_reset",
       "+test=lock_loss",
-      "+test=lane_reset",
+      "+test=lane_reset +next=lane_reset_phase",
       "+test=replica_in_use",
       "+test=malformed +next=monitor",
       "+test=sweep_lengths",

@@ -301,6 +301,33 @@ def lane_reset():
     return case
 
 
+# The bench runs lane 0 113 ppm slow and lane 1 89 ppm fast, so a sample boundary moves by +1.808 ps and -1.424 ps
+# a sample against clk_core. Pulses 1,433 samples apart on lane 0 and 1,438 on lane 1 step the reset's phase by
+# +591 ps and -48 ps, so the 22 resets of each lane fall less than 50 ps apart over the whole clk_core period.
+PHASE_RESETS = 22
+PHASE_SPACING = (1433, 1438)
+
+
+def lane_reset_phase():
+    first = (FIRST_MARKER, FIRST_MARKER + 700)
+    lane_lengths = tuple(first[c] + PHASE_SPACING[c] * PHASE_RESETS + 2000 for c in (0, 1))
+    case = Case("lane_reset_phase", max(lane_lengths), 115, lane_lengths=lane_lengths)
+    case.setup(range(2))
+    # One lane 1 sample lasts 15.999 ns in the bench, under the 16 ns minimum
+    reset_lines = (1, 2)
+    for channel in (0, 1):
+        for pulse in range(PHASE_RESETS + 1):
+            marker = first[channel] + PHASE_SPACING[channel] * pulse
+            case.pulse(channel, marker, channel, 2, restart=1)
+            if pulse == PHASE_RESETS:
+                break
+            for segments in (1, 2, 3):
+                case.descriptor(channel, marker + 300, channel, channel, segments)
+            # Segment 0 has started its forward pass and segment 1 still fills
+            case.lanes[channel].directive(marker + 1280, f"reset {reset_lines[channel]}")
+    return case
+
+
 def replica_in_use():
     case = Case("replica_in_use", 5750, 107, lane_lengths=(5750, 4000))
     case.setup(range(4))
@@ -557,6 +584,9 @@ EXPECTATIONS = {
     "resets": {"resets": (4, 4), "terminators": (2, None)},
     "monitor": {"blank": (10, 10), "monitored": (3, 3), "resets": (2, 2), "terminators": (0, 0), "may_cut": (0, 0)},
 }
+
+RUNS.append(lane_reset_phase)
+EXPECTATIONS["lane_reset_phase"] = {"segments": (48, 48), "terminators": (176, 176), "may_cut": (0, 0)}
 
 
 def check_run(name, figures):
