@@ -642,7 +642,6 @@ class KermesiteModel:
             anchor = self.anchor_time(action[1], action[2])
             if time.high > anchor.low + 100:
                 raise GuaranteeError("a stall waits behind a blocked control stream")
-            self.stalls.append((time.low, action[3]))
         elif kind == "core_reset":
             self.core_reset(time, action[3])
         self.schedule_control()
