@@ -1,6 +1,8 @@
 import argparse
+import bisect
 import collections
 import heapq
+import math
 import pathlib
 import sys
 
@@ -13,6 +15,8 @@ SEGMENT_STEP = 512
 SEGMENT_LENGTH = 1024
 MAX_SEGMENTS = 32
 QUEUE_DEPTH = 4
+OPEN_SWEEPS = 4
+DESCRIPTOR_LIMIT = 28
 SUBBANDS = 64
 SUBBAND_BINS = 16
 RESET_THRESHOLD = 255
@@ -38,6 +42,9 @@ INVERSE_END_MAX = 4300          # forward start to the end of the inverse pass
 STALL_REACH_BEFORE = 10000      # a stall can delay segments that became ready this long before it
 STALL_RECOVERY = 9000           # and delays them by its length plus this
 TERMINATOR_SLACK = 600
+STALL_HANDOFFS = 3              # events that can reach the result logic after m_axis_tready falls
+UNMODELLED_LEAD = 1100          # a result event not yet modelled enters the event queue at most this long before now
+RELEASE_ATTEMPTS = 200
 STATE_MARGIN_SAMPLES = 32
 MARKER_MARGIN_SAMPLES = 64
 
@@ -359,7 +366,9 @@ class Descriptor:
         self.started = []            # per segment: (ready, forward start) bounds, None while waiting
         self.ready_times = []
         self.results = []            # ("segment", end, blank, words, ready, forward) or ("terminator", cause)
+        self.final = None            # bounds of the final event's entry into the event queue
         self.may_cut = False
+        self.cut_high = -math.inf        # latest terminator that may replace the segments of a may-cut sweep
         self.finished = False        # no more result events will arise
         self.busy_until = None       # end of the hop's use, once known
         self.inverse_pending = 0
@@ -388,6 +397,7 @@ class Channel:
         self.samples = {}
         self.queue = collections.deque()
         self.open = []
+        self.taken = []
         self.previous = None
         self.history = ChannelHistory()
 
@@ -410,6 +420,9 @@ class KermesiteModel:
         self.stalls = [(self.anchor_time(a[1], a[2]).low, a[3]) for a in actions if a[0] == "stall"]
         if self.stalls and any(a[0] == "core_reset" for a in actions):
             raise GuaranteeError("a case with a stall has no core reset, so that result timing stays bounded")
+        self.stall_spans = []        # (first, last) time at which m_axis_tready is certainly low
+        self.stop_waits = 0          # words that the descriptor limit certainly holds over 1 us past their anchor
+        self.now = 0.0
         self.descriptor_count = 0
         self.records = [ChannelRecord(), ChannelRecord()]
         self.replicas = [np.zeros((2, FFT_SIZE), dtype=np.int64) for _ in range(replica_count)]
@@ -451,6 +464,7 @@ class KermesiteModel:
         self.schedule_control()
         while self.heap:
             _, _, kind, time, payload = heapq.heappop(self.heap)
+            self.now = time.point
             getattr(self, "on_" + kind)(time, *payload)
         if self.control_index < len(self.actions):
             raise GuaranteeError(f"control stream stuck before action {self.control_index} (a replica load "
@@ -523,7 +537,7 @@ class KermesiteModel:
         for descriptor in self.recent_sweeps(channel):
             if descriptor.started and descriptor.started[-1] is not None:
                 if descriptor.started[-1][1].high >= time.low:
-                    self.mark_may_cut(channel, descriptor)
+                    self.mark_may_cut(channel, descriptor, time.high)
         while channel.queue:
             self.terminate(channel.queue.popleft(), time)
         channel.waiting = True
@@ -542,21 +556,26 @@ class KermesiteModel:
             channel.open.remove(descriptor)
         for ready, forward in descriptor.started:
             if forward.high >= time.low:
-                self.mark_may_cut(channel, descriptor)
+                self.mark_may_cut(channel, descriptor, time.high)
         started = len(descriptor.started)
         if started < descriptor.segments:
             descriptor.results.append(("terminator", time))
+            descriptor.final = time
             channel.history.clear_from(started)
         descriptor.finished = True
         self.update_busy(descriptor, time)
 
-    def mark_may_cut(self, channel, descriptor):
+    def mark_may_cut(self, channel, descriptor, latest):
         descriptor.may_cut = True
+        descriptor.cut_high = max(descriptor.cut_high, latest)
 
     # MARKERS AND SEGMENTS
     def take_descriptor(self, channel, position, time):
         if not channel.queue:
             return False
+        if sum(self.possibly_open(sweep, position, time) for sweep in channel.taken) >= OPEN_SWEEPS:
+            raise GuaranteeError(f"a marker of channel {channel.number} at position {position} may find "
+                                 f"{OPEN_SWEEPS} sweeps open")
         descriptor = channel.queue.popleft()
         start = position + descriptor.delay
         previous = channel.previous
@@ -571,7 +590,19 @@ class KermesiteModel:
         descriptor.start = start
         channel.previous = (start, descriptor.segments)
         channel.open.append(descriptor)
+        channel.taken = channel.taken[-2 * OPEN_SWEEPS:] + [descriptor]
         return True
+
+    def possibly_open(self, descriptor, position, time):
+        """A taken sweep may still have a segment whose forward pass has not started."""
+        if any(result[0] == "terminator" for result in descriptor.results):
+            return False
+        started = [entry for entry in descriptor.started if entry is not None]
+        if len(started) == descriptor.segments and all(forward.high < time.low for _, forward in started):
+            return False
+        # An open head overflows once the sample 2,048 after its next segment's start arrives
+        overflow = descriptor.start + SEGMENT_STEP * (descriptor.segments - 1) + 2 * SEGMENT_LENGTH
+        return position < overflow + 2
 
     def on_forward(self, time, descriptor, segment):
         if descriptor.started[segment] is None:
@@ -588,8 +619,11 @@ class KermesiteModel:
                                         channel.history, segment, descriptor.threshold, descriptor.monitor)
         last = segment == descriptor.segments - 1
         descriptor.results.append(("segment", last, blank, words, ready, forward))
+        if last:
+            descriptor.final = forward
+        overflow = ready.high + (SEGMENT_LENGTH + 1) * self.period
         if forward.high + FORWARD_PASS > ready.low + (SEGMENT_LENGTH + 1) * self.period:
-            self.mark_may_cut(channel, descriptor)
+            self.mark_may_cut(channel, descriptor, min(forward.high, overflow))
         descriptor.inverse_pending += 1
         inverse_end = forward.shift(0, INVERSE_END_MAX + self.stall_delay(ready), INVERSE_END_POINT)
         self.schedule(inverse_end, "inverse_end", descriptor)
@@ -609,6 +643,7 @@ class KermesiteModel:
 
     def terminate(self, descriptor, time):
         descriptor.results.append(("terminator", time))
+        descriptor.final = time
         descriptor.finished = True
         self.update_busy(descriptor, time)
 
@@ -629,9 +664,29 @@ class KermesiteModel:
         time = later(anchor, self.control_time.shift(1, 1, 1))
         self.schedule(time, "control")
 
-    def on_control(self, time):
-        self.control_pending = False
+    def on_control(self, time, checked=False, attempts=0):
         action = self.actions[self.control_index]
+        if action[0] == "word" and not checked:
+            release_low, release_high = self.port_release(time)
+            low = max(time.low, release_low)
+            if release_high is None:
+                # The word is handled later, once the final events that may precede its release are modelled. Its
+                # bounds keep their start, and the words behind it wait in the model as they do at the port.
+                if attempts == RELEASE_ATTEMPTS:
+                    raise GuaranteeError(f"control action {self.control_index} meets the descriptor limit, whose "
+                                         "release cannot be bounded")
+                again = max(low, self.now + UNMODELLED_LEAD)
+                self.schedule(Bounds(again, low, max(time.high, again)), "control", False, attempts + 1)
+                return
+            if release_low > self.anchor_time(action[1], action[2]).high + 1000:
+                self.stop_waits += 1
+            high = max(time.high, release_high)
+            opened = Bounds(min(max(time.point, low), high), low, high)
+            if opened.point > time.point:
+                self.schedule(opened, "control", True)
+                return
+            time = opened
+        self.control_pending = False
         self.control_index += 1
         self.control_time = time
         kind = action[0]
@@ -642,9 +697,92 @@ class KermesiteModel:
             anchor = self.anchor_time(action[1], action[2])
             if time.high > anchor.low + 100:
                 raise GuaranteeError("a stall waits behind a blocked control stream")
+            self.stall_spans.append((time.high + 2, time.low + action[3]))
         elif kind == "core_reset":
             self.core_reset(time, action[3])
         self.schedule_control()
+
+    # DESCRIPTOR LIMIT
+    def port_release(self, time):
+        """Earliest and latest opening of the port for a word, the latest None while it cannot be bounded yet.
+
+        The port is closed while DESCRIPTOR_LIMIT descriptors are counted, each from its handshake until its final
+        event (last segment or terminator) is handed to the result logic.
+        """
+        counted = self.epoch_descriptors
+        needed = len(counted) - DESCRIPTOR_LIMIT + 1
+        if needed <= 0:
+            return -math.inf, -math.inf
+        earliest = sorted(self.earliest_final(descriptor) for descriptor in counted)
+        emissions = [self.channel_emissions(number) for number in (0, 1)]
+        latest = sorted(high for high in (self.latest_handoff(d, emissions) for d in counted) if high is not None)
+        return self.possible_release(earliest, needed), latest[needed - 1] if len(latest) >= needed else None
+
+    def final_bounds(self, descriptor):
+        """A sweep that may be cut ends with its last segment or with a terminator up to that segment's start."""
+        final = descriptor.final
+        if not descriptor.may_cut:
+            return final
+        started = [entry for entry in descriptor.started if entry is not None]
+        low = min([final.low] + [ready.low for ready, _ in started])
+        return Bounds(final.point, low, max(final.high, descriptor.cut_high))
+
+    def earliest_final(self, descriptor):
+        if descriptor.final is not None:
+            return self.final_bounds(descriptor).low
+        pending = [ready.low for ready, entry in zip(descriptor.ready_times, descriptor.started) if entry is None]
+        return min([self.now - UNMODELLED_LEAD] + pending)
+
+    def possible_release(self, earliest, needed):
+        """Earliest time at which the needed number of final events can have been handed to the result logic.
+
+        While m_axis_tready is low the pin register and the skid buffer take at most two beats, so no more than
+        STALL_HANDOFFS events are handed after the stall begins.
+        """
+        def possible(moment):
+            count = bisect.bisect_right(earliest, moment)
+            for first, last in self.stall_spans:
+                if first <= moment < last:
+                    count = min(count, bisect.bisect_right(earliest, first) + STALL_HANDOFFS)
+            return count
+
+        candidates = sorted(set(earliest) | {last for _, last in self.stall_spans})
+        return next((moment for moment in candidates if possible(moment) >= needed), candidates[-1])
+
+    def channel_emissions(self, number):
+        """Queue entry and latest last beat of every known result of a channel, and the earliest entry of any
+        result not yet modelled."""
+        entries = []
+        previous_high = 0.0
+        unknown = math.inf
+        for descriptor in (d for d in self.epoch_descriptors if d.channel == number):
+            if unknown == math.inf:
+                for result in descriptor.results:
+                    if result[0] == "segment":
+                        entry = result[5]
+                        high = max(entry.high + LAST_BEAT_MAX, previous_high + 2 * SEGMENT_STEP)
+                        if descriptor.may_cut:
+                            span = Bounds(descriptor.cut_high, result[4].low, descriptor.cut_high)
+                            high = max(high, descriptor.cut_high + self.stall_delay(span) + TERMINATOR_SLACK)
+                    else:
+                        entry = result[1]
+                        high = max(entry.high + self.stall_delay(entry), previous_high) + TERMINATOR_SLACK
+                    previous_high = high
+                    entries.append((descriptor, entry, high))
+            if descriptor.final is None:
+                unknown = min(unknown, self.earliest_final(descriptor))
+        return entries, unknown
+
+    def latest_handoff(self, descriptor, emissions):
+        """Latest hand-off of a descriptor's final event: every event that may be ahead of it has left by then."""
+        if descriptor.final is None:
+            return None
+        own = [high for d, _, high in emissions[descriptor.channel][0] if d is descriptor]
+        other, unknown = emissions[1 - descriptor.channel]
+        final = self.final_bounds(descriptor)
+        if not own or unknown <= final.high:
+            return None
+        return max([own[-1]] + [high for _, entry, high in other if entry.low <= final.high])
 
     def apply_packet(self, parsed, time):
         kind = parsed[0]

@@ -163,3 +163,51 @@ def test_full_queue_is_refused():
     descriptors = [(1000, 0, 1, 0, 1)] + [(1000 + 10 * index, 0, 1, 0, 0) for index in range(1, 5)]
     with pytest.raises(GuaranteeError, match="full queue"):
         run(markers, descriptors)
+
+
+# DESCRIPTOR LIMIT
+def limit_case(late_marker, stall_at=1200, stall_ns=40000, burst=31):
+    """A stall, a burst of descriptors for channel 1 (up, never restarted) and one for channel 0 behind them."""
+    markers = [400, late_marker]
+    actions = load_actions(0, 0)
+    actions.append(("word", 0, 0, descriptor_word(0, 0, 1, restart=1), 1))
+    actions.append(("stall", 0, stall_at, stall_ns))
+    actions += [("word", 0, stall_at + 100, descriptor_word(1, 0, 1), 1) for _ in range(burst)]
+    actions.append(("word", 0, stall_at + 200, descriptor_word(0, 0, 1), 1))
+    lanes = [lane_items(late_marker + 2000, set(markers)), lane_items(late_marker + 2000, set(), seed=1)]
+    model = KermesiteModel(lanes, 2000, actions)
+    output = model.run()
+    return model, output
+
+
+def test_descriptor_limit_holds_the_port_until_the_stall_ends():
+    model, output = limit_case(6000)
+    late = output[0][-1]
+    stall_end = 1200 * 16 + 40000
+    assert model.stop_waits >= 1
+    assert stall_end <= late.accepted.low < late.accepted.high < 6000 * 16
+    assert outcomes(output[0]) == [("S",), ("S",)]
+    assert outcomes(output[1]) == [("T",)] * 31
+
+
+def test_descriptor_limit_not_reached_leaves_the_port_open():
+    model, output = limit_case(6000, burst=20)
+    assert model.stop_waits == 0
+    assert output[0][-1].accepted.high == (1200 + 200) * 16
+
+
+def test_descriptor_behind_the_limit_near_a_marker_is_refused():
+    with pytest.raises(GuaranteeError, match="within 64 samples of a marker"):
+        limit_case(3750)
+
+
+def test_four_open_sweeps_are_refused():
+    # Behind a stall no forward pass is known to start, and only the overflow after 2,048 samples closes a sweep
+    markers = [400 + 512 * index for index in range(6)]
+    actions = load_actions(0, 0)
+    actions.append(("stall", 0, 300, 60000))
+    actions += [("word", 0, 0, descriptor_word(0, 0, 1, restart=int(index == 0)), 1) for index in range(4)]
+    actions += [("word", 0, marker + 100, descriptor_word(0, 0, 1), 1) for marker in markers[:2]]
+    lanes = [lane_items(6000, set(markers)), lane_items(6000, set(), seed=1)]
+    with pytest.raises(GuaranteeError, match="may find 4 sweeps open"):
+        KermesiteModel(lanes, 2000, actions).run()
