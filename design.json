@@ -97,7 +97,7 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput",
-      "+test=lock_staggered",
+      "+test=lock_staggered +next=stall_ahead",
       "+test=core_reset",
       "+test=lock_loss",
       "+test=lane_reset +next=lane_reset_phase",

@@ -544,12 +544,37 @@ def monitor():
     return case
 
 
+def stall_ahead():
+    case = Case("stall_ahead", 12300, 116, lane_lengths=(12300, 1000))
+    case.setup([3])
+    spacing = 600
+    lead = 2
+
+    # PULSES
+    # Each descriptor goes two pulses ahead of its marker. The gap after the stall leaves the port's release clear
+    # of every marker, and the last two markers take the descriptors that the stop has moved on by two pulses.
+    markers = [400 + spacing * pulse for pulse in range(10)] + [7900 + spacing * pulse for pulse in range(6)]
+    for pulse, marker in enumerate(markers[:-lead]):
+        anchor = 0 if pulse < lead else markers[pulse - lead] + 100
+        case.pulse(0, marker, 3, 1, delay=24 * (pulse % 4), restart=int(pulse == 0), anchor=anchor)
+    for marker in markers[-lead:]:
+        case.pulse(0, marker, 3, 1, descriptor=False)
+
+    # DESCRIPTOR LIMIT
+    # Lane 1 has ended, so these descriptors end with terminators at once. Held behind the stall, they bring the
+    # count to the limit in one step, and the four descriptors behind them wait for the stall to end.
+    case.stall(0, 3750, 36000)
+    for _ in range(model.DESCRIPTOR_LIMIT):
+        case.descriptor(0, 3850, 1, 3, 1)
+    return case
+
+
 RUNS = [workload, throughput, lock_staggered, core_reset, lock_loss, lane_reset, replica_in_use, malformed,
-        sweep_lengths, overlap, stall, resets, monitor]
+        sweep_lengths, overlap, stall, resets, monitor, stall_ahead]
 
 
 # RUN CHECKS
-def summary(streams):
+def summary(streams, model_state):
     figures = {"segments": 0, "blank": 0, "monitored": 0, "terminators": 0, "may_cut": 0, "resets": 0}
     for lines in streams:
         monitored = False
@@ -566,6 +591,8 @@ def summary(streams):
                 figures["may_cut"] += 1
             elif line == "core_reset":
                 figures["resets"] += 1
+    figures["held"] = model_state.stop_waits
+    figures["idle"] = sum(not took for record in model_state.records for _, _, took in record.markers)
     return figures
 
 
@@ -583,6 +610,7 @@ EXPECTATIONS = {
     "stall": {"may_cut": (1, None)},
     "resets": {"resets": (4, 4), "terminators": (2, None)},
     "monitor": {"blank": (10, 10), "monitored": (3, 3), "resets": (2, 2), "terminators": (0, 0), "may_cut": (0, 0)},
+    "stall_ahead": {"held": (5, None), "idle": (2, 2), "terminators": (28, 28), "may_cut": (1, None)},
 }
 
 RUNS.append(lane_reset_phase)
@@ -604,7 +632,7 @@ def main():
     for run in selected:
         case = run()
         model_state, streams, seconds = case.write(arguments.output / case.name)
-        figures = summary(streams)
+        figures = summary(streams, model_state)
         check_run(case.name, figures)
         lane_time = max(len(lane.lines()) for lane in case.lanes) * model_state.period / 1000.0
         print(f"{case.name:16s} lanes {lane_time:6.1f} us  " + "  ".join(f"{k} {v}" for k, v in figures.items())
