@@ -416,7 +416,7 @@ class KermesiteModel:
             self.sent_ticks.append(ticks)
         self.heap = []
         self.sequence = 0
-        self.output = [[], []]       # per channel: Descriptor or ("reset", bounds)
+        self.output = [[], []]       # per channel: Descriptor or ("reset", bounds, results certainly sent)
         self.stalls = [(self.anchor_time(a[1], a[2]).low, a[3]) for a in actions if a[0] == "stall"]
         if self.stalls and any(a[0] == "core_reset" for a in actions):
             raise GuaranteeError("a case with a stall has no core reset, so that result timing stays bounded")
@@ -437,6 +437,7 @@ class KermesiteModel:
         self.parser = PacketParser(self.replica_count)
         self.load_users = None
         self.epoch_descriptors = []
+        self.completed = set()       # (descriptor, result index) certainly sent, from the port's releases
 
     # EVENT QUEUE
     def schedule(self, time, kind, *payload):
@@ -691,6 +692,7 @@ class KermesiteModel:
         self.control_time = time
         kind = action[0]
         if kind == "word":
+            self.note_completed()
             for parsed in self.parser.feed(action[3], action[4]):
                 self.apply_packet(parsed, time)
         elif kind == "stall":
@@ -709,14 +711,31 @@ class KermesiteModel:
         The port is closed while DESCRIPTOR_LIMIT descriptors are counted, each from its handshake until its final
         event (last segment or terminator) is handed to the result logic.
         """
-        counted = self.epoch_descriptors
-        needed = len(counted) - DESCRIPTOR_LIMIT + 1
+        needed = len(self.epoch_descriptors) - DESCRIPTOR_LIMIT + 1
         if needed <= 0:
             return -math.inf, -math.inf
-        earliest = sorted(self.earliest_final(descriptor) for descriptor in counted)
         emissions = [self.channel_emissions(number) for number in (0, 1)]
-        latest = sorted(high for high in (self.latest_handoff(d, emissions) for d in counted) if high is not None)
-        return self.possible_release(earliest, needed), latest[needed - 1] if len(latest) >= needed else None
+        earliest = sorted(self.earliest_final(descriptor) for descriptor in self.epoch_descriptors)
+        latest = [self.latest_handoff(descriptor, emissions) for descriptor in self.epoch_descriptors]
+        latest = sorted(high for high in latest if high is not None)
+        release_low = self.possible_release(earliest, needed, self.handoff_caps(earliest, emissions))
+        return release_low, latest[needed - 1] if len(latest) >= needed else None
+
+    def note_completed(self):
+        """Results that have certainly left when a word passes the port.
+
+        Fewer final events than the port needed can be queued at or ahead of such a result, so one behind it has been
+        handed and the result logic has taken its last beat. With m_axis_tready high that beat leaves within two
+        cycles, before a core reset behind the word can act.
+        """
+        needed = len(self.epoch_descriptors) - DESCRIPTOR_LIMIT + 1
+        if needed <= 0:
+            return
+        earliest = sorted(self.earliest_final(descriptor) for descriptor in self.epoch_descriptors)
+        for number in (0, 1):
+            for descriptor, index, entry, _, _ in self.channel_emissions(number)[0]:
+                if bisect.bisect_right(earliest, entry.high) < needed:
+                    self.completed.add((descriptor.number, index))
 
     def final_bounds(self, descriptor):
         """A sweep that may be cut ends with its last segment or with a terminator up to that segment's start."""
@@ -733,31 +752,41 @@ class KermesiteModel:
         pending = [ready.low for ready, entry in zip(descriptor.ready_times, descriptor.started) if entry is None]
         return min([self.now - UNMODELLED_LEAD] + pending)
 
-    def possible_release(self, earliest, needed):
-        """Earliest time at which the needed number of final events can have been handed to the result logic.
+    def handoff_caps(self, earliest, emissions):
+        """Spans (end, most final events handed before it ends) in which the result logic hands on nothing new.
 
         While m_axis_tready is low the pin register and the skid buffer take at most two beats, so no more than
-        STALL_HANDOFFS events are handed after the stall begins.
+        STALL_HANDOFFS events are handed after a stall begins. While a segment that has certainly been handed, and
+        cannot be cut, has not yet had time for its 512 beats, nothing queued behind it is handed.
         """
-        def possible(moment):
-            count = bisect.bisect_right(earliest, moment)
-            for first, last in self.stall_spans:
-                if first <= moment < last:
-                    count = min(count, bisect.bisect_right(earliest, first) + STALL_HANDOFFS)
-            return count
+        caps = [(last, bisect.bisect_right(earliest, first) + STALL_HANDOFFS) for first, last in self.stall_spans]
+        for number in (0, 1):
+            for descriptor, index, entry, _, before in emissions[number][0]:
+                if descriptor.results[index][0] != "segment" or descriptor.may_cut:
+                    continue
+                handed = self.handoff_high(number, entry.high, before, emissions)
+                left = entry.low + FIRST_BEAT_MIN + SEGMENT_STEP - 1
+                if handed is not None and handed < left:
+                    caps.append((left, bisect.bisect_right(earliest, entry.high)))
+        return caps
 
-        candidates = sorted(set(earliest) | {last for _, last in self.stall_spans})
+    def possible_release(self, earliest, needed, caps):
+        """Earliest time at which the needed number of final events can have been handed to the result logic."""
+        def possible(moment):
+            return min([bisect.bisect_right(earliest, moment)] + [most for last, most in caps if moment < last])
+
+        candidates = sorted(set(earliest) | {last for last, _ in caps})
         return next((moment for moment in candidates if possible(moment) >= needed), candidates[-1])
 
     def channel_emissions(self, number):
-        """Queue entry and latest last beat of every known result of a channel, and the earliest entry of any
-        result not yet modelled."""
+        """Every known result of a channel with its entry into the event queue, its latest last beat and the latest
+        last beat of the result before it, and the earliest entry of any result not yet modelled."""
         entries = []
         previous_high = 0.0
         unknown = math.inf
         for descriptor in (d for d in self.epoch_descriptors if d.channel == number):
             if unknown == math.inf:
-                for result in descriptor.results:
+                for index, result in enumerate(descriptor.results):
                     if result[0] == "segment":
                         entry = result[5]
                         high = max(entry.high + LAST_BEAT_MAX, previous_high + 2 * SEGMENT_STEP)
@@ -767,22 +796,27 @@ class KermesiteModel:
                     else:
                         entry = result[1]
                         high = max(entry.high + self.stall_delay(entry), previous_high) + TERMINATOR_SLACK
+                    entries.append((descriptor, index, entry, high, previous_high))
                     previous_high = high
-                    entries.append((descriptor, entry, high))
             if descriptor.final is None:
                 unknown = min(unknown, self.earliest_final(descriptor))
         return entries, unknown
 
+    def handoff_high(self, number, entry_high, before, emissions):
+        """Latest hand-off of an event to the result logic: every event that may be queued ahead of it has left."""
+        other, unknown = emissions[1 - number]
+        if unknown <= entry_high:
+            return None
+        ahead = [high for _, _, entry, high, _ in other if entry.low <= entry_high]
+        return max([entry_high, before] + ahead) + 2
+
     def latest_handoff(self, descriptor, emissions):
-        """Latest hand-off of a descriptor's final event: every event that may be ahead of it has left by then."""
         if descriptor.final is None:
             return None
-        own = [high for d, _, high in emissions[descriptor.channel][0] if d is descriptor]
-        other, unknown = emissions[1 - descriptor.channel]
-        final = self.final_bounds(descriptor)
-        if not own or unknown <= final.high:
+        own = [item for item in emissions[descriptor.channel][0] if item[0] is descriptor]
+        if not own:
             return None
-        return max([own[-1]] + [high for _, entry, high in other if entry.low <= final.high])
+        return self.handoff_high(descriptor.channel, self.final_bounds(descriptor).high, own[-1][4], emissions)
 
     def apply_packet(self, parsed, time):
         kind = parsed[0]
@@ -859,7 +893,7 @@ class KermesiteModel:
         for channel in self.channels:
             channel.record.disruptions.append(time)
             channel.record.state_changes.append(time.shift(0, length + 8, 0))
-            self.output[channel.number].append(("reset", time))
+            self.output[channel.number].append(("reset", time, frozenset(self.completed)))
         self.heap = [entry for entry in self.heap if entry[2] not in ("forward", "inverse_end")]
         heapq.heapify(self.heap)
         self.core_reset_state()
@@ -898,8 +932,13 @@ class KermesiteModel:
 
 
 # EXPECTED STREAMS
-def emission_bounds(results):
-    """Earliest first beat and latest last beat of each result event of one channel, in order."""
+def emission_bounds(results, ahead=None):
+    """Earliest first beat and latest last beat of each result event of one channel, in order.
+
+    LAST_BEAT_MAX already lets a segment wait for one of the other channel. With ahead, a function of a terminator's
+    entry into the event queue, a terminator also waits for the latest last beat that it returns (the other channel's
+    events that may be queued ahead of it).
+    """
     bounds = []
     previous_high = 0.0
     for result in results:
@@ -909,15 +948,44 @@ def emission_bounds(results):
             high = max(forward.high + LAST_BEAT_MAX, previous_high + 2 * SEGMENT_STEP)
         else:
             low = result[1].low
-            high = max(result[1].high, previous_high) + TERMINATOR_SLACK
+            blocked = ahead(result[1]) if ahead is not None else 0.0
+            high = max(result[1].high, previous_high, blocked) + TERMINATOR_SLACK
         bounds.append((low, high))
         previous_high = high
     return bounds
 
 
-def expected_lines(entries):
+def result_entry(result):
+    """Bounds of a result event's entry into the event queue."""
+    return result[5] if result[0] == "segment" else result[1]
+
+
+def blocked_bounds(results, other_results):
+    """Emission bounds of one channel's results behind the other channel's, whose bounds are taken on their own."""
+    other = [(result_entry(result), high) for result, (_, high) in zip(other_results, emission_bounds(other_results))]
+
+    def ahead(entry):
+        return max([0.0] + [high for other_entry, high in other if other_entry.low <= entry.high])
+
+    return emission_bounds(results, ahead)
+
+
+def epoch_results(entries):
+    """The results of each core reset epoch of one channel, the last epoch included."""
+    epochs = [[]]
+    for entry in entries:
+        if isinstance(entry, Descriptor):
+            epochs[-1].extend(entry.results)
+        else:
+            epochs.append([])
+    return epochs
+
+
+def expected_lines(entries, other_entries=None):
     lines = []
     pending = []                     # descriptors of the epoch, in order
+    other_epochs = epoch_results(other_entries) if other_entries is not None else None
+    epoch = 0
     for entry in entries + [None]:
         if isinstance(entry, Descriptor):
             pending.append(entry)
@@ -926,13 +994,18 @@ def expected_lines(entries):
             for descriptor in pending:
                 lines.extend(descriptor_lines(descriptor, descriptor.results, descriptor.may_cut))
             break
-        reset_time = entry[1]
+        reset_time, completed = entry[1], entry[2]
         results = [(d, r) for d in pending for r in d.results]
-        bounds = emission_bounds([r for _, r in results])
+        keys = [(d.number, index) for d in pending for index in range(len(d.results))]
+        if other_epochs is None:
+            bounds = emission_bounds([r for _, r in results])
+        else:
+            bounds = blocked_bounds([r for _, r in results], other_epochs[epoch])
+        epoch += 1
         certain = []
         uncertain = []
-        for (descriptor, result), (low, high) in zip(results, bounds):
-            if high < reset_time.low and not uncertain:
+        for (descriptor, result), key, (low, high) in zip(results, keys, bounds):
+            if (high < reset_time.low or key in completed) and not uncertain:
                 certain.append((descriptor, result))
             elif low <= reset_time.high:
                 uncertain.append((descriptor, result))
@@ -983,7 +1056,7 @@ def model_case(folder, replica_count=REPLICA_COUNT):
     lane_period_ps, actions = read_control(folder / "control.txt")
     model = KermesiteModel(lane_items, lane_period_ps, actions, replica_count)
     output = model.run()
-    return model, [expected_lines(entries) for entries in output]
+    return model, [expected_lines(output[channel], output[1 - channel]) for channel in (0, 1)]
 
 
 def main():

@@ -211,3 +211,38 @@ def test_four_open_sweeps_are_refused():
     lanes = [lane_items(6000, set(markers)), lane_items(6000, set(), seed=1)]
     with pytest.raises(GuaranteeError, match="may find 4 sweeps open"):
         KermesiteModel(lanes, 2000, actions).run()
+
+
+def reset_behind_limit(burst):
+    """Channel 1's ended lane turns each burst descriptor into a terminator, queued behind channel 0's second segment,
+    which holds the result logic; a channel 0 descriptor and a core reset follow."""
+    actions = load_actions(0, 0)
+    actions.append(("word", 0, 0, descriptor_word(0, 0, 1, restart=1), 1))
+    actions.append(("word", 0, 0, descriptor_word(0, 0, 1), 1))
+    actions += [("word", 0, 2270, descriptor_word(1, 0, 1), 1) for _ in range(burst)]
+    actions.append(("word", 0, 2270, descriptor_word(0, 0, 1), 1))
+    actions.append(("core_reset", 0, 2270, 16))
+    lanes = [lane_items(4000, {400, 1000}), lane_items(1000, set(), seed=1)]
+    model = KermesiteModel(lanes, 2000, actions)
+    output = model.run()
+    held = [entry for entry in output[0] if not isinstance(entry, tuple)][-1]
+    return held, [expected_lines(output[channel], output[1 - channel]) for channel in (0, 1)]
+
+
+def structure(lines):
+    keywords = ("segment", "terminator", "sweep_may_cut", "reset_may_cut", "core_reset", "end")
+    return [line.split()[0] for line in lines if line.split()[0] in keywords]
+
+
+def test_reset_behind_the_limit_waits_for_the_segment_ahead():
+    held, (lines0, lines1) = reset_behind_limit(28)
+    # The second segment can send no beat before 4,096 ns after its forward start, 1,024 samples after its marker
+    assert held.accepted.low >= (1000 + 1024) * 16 + 4096 + 511
+    assert structure(lines0) == ["segment", "segment", "reset_may_cut", "core_reset", "end"]
+    assert structure(lines1) == ["reset_may_cut"] + ["terminator"] * 28 + ["core_reset", "end"]
+
+
+def test_reset_below_the_limit_cuts_the_segment():
+    held, (lines0, lines1) = reset_behind_limit(27)
+    assert held.accepted.high < 2270 * 16 + 100
+    assert structure(lines0) == ["segment", "reset_may_cut", "core_reset", "end"]
