@@ -101,7 +101,7 @@
       "+test=core_reset",
       "+test=lock_loss",
       "+test=lane_reset +next=lane_reset_phase",
-      "+test=replica_in_use",
+      "+test=replica_in_use +next=limit_reset",
       "+test=malformed +next=monitor",
       "+test=sweep_lengths",
       "+test=overlap +ready=random +seed=3",

@@ -569,8 +569,32 @@ def stall_ahead():
     return case
 
 
+def limit_reset():
+    case = Case("limit_reset", 5100, 117, lane_lengths=(5100, 1000))
+    case.setup([3])
+
+    # PULSES
+    # Descriptors go two pulses ahead, so two are still counted when the burst below arrives
+    for pulse, (marker, anchor) in enumerate(((400, 0), (1000, 0), (1600, 500))):
+        case.pulse(0, marker, 3, 1, delay=24 * pulse, restart=int(pulse == 0), anchor=anchor)
+    case.descriptor(0, 1100, 0, 3, 1, delay=72)
+
+    # DESCRIPTOR LIMIT
+    # Lane 1 has ended, so each of these descriptors ends with a terminator at once. They arrive while the segment of
+    # the second pulse holds the result logic and has sent no beat, so they wait behind it and bring the count to the
+    # limit. The descriptor behind them is held until that segment has left, and the core reset waits behind it.
+    burst_at = 2270
+    for _ in range(model.DESCRIPTOR_LIMIT - 2):
+        case.descriptor(0, burst_at, 1, 3, 1)
+    case.descriptor(0, burst_at, 0, 3, 1)
+    case.core_reset(0, burst_at, 16)
+    case.setup([3], lane=0, count=2700)
+    case.pulse(0, 3400, 3, 1, restart=1, anchor=2700)
+    return case
+
+
 RUNS = [workload, throughput, lock_staggered, core_reset, lock_loss, lane_reset, replica_in_use, malformed,
-        sweep_lengths, overlap, stall, resets, monitor, stall_ahead]
+        sweep_lengths, overlap, stall, resets, monitor, stall_ahead, limit_reset]
 
 
 # RUN CHECKS
@@ -611,6 +635,7 @@ EXPECTATIONS = {
     "resets": {"resets": (4, 4), "terminators": (2, None)},
     "monitor": {"blank": (10, 10), "monitored": (3, 3), "resets": (2, 2), "terminators": (0, 0), "may_cut": (0, 0)},
     "stall_ahead": {"held": (5, None), "idle": (2, 2), "terminators": (28, 28), "may_cut": (1, None)},
+    "limit_reset": {"held": (1, None), "segments": (3, 3), "resets": (2, 2), "may_cut": (0, 0)},
 }
 
 RUNS.append(lane_reset_phase)
