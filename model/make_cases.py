@@ -594,7 +594,7 @@ def limit_reset():
 
 
 RUNS = [workload, throughput, lock_staggered, core_reset, lock_loss, lane_reset, replica_in_use, malformed,
-        sweep_lengths, overlap, stall, resets, monitor, stall_ahead, limit_reset]
+        sweep_lengths, overlap, stall, resets, monitor, stall_ahead, limit_reset, lane_reset_phase]
 
 
 # RUN CHECKS
@@ -636,10 +636,8 @@ EXPECTATIONS = {
     "monitor": {"blank": (10, 10), "monitored": (3, 3), "resets": (2, 2), "terminators": (0, 0), "may_cut": (0, 0)},
     "stall_ahead": {"held": (5, None), "idle": (2, 2), "terminators": (28, 28), "may_cut": (1, None)},
     "limit_reset": {"held": (1, None), "segments": (3, 3), "resets": (2, 2), "may_cut": (0, 0)},
+    "lane_reset_phase": {"segments": (48, 48), "terminators": (176, 176), "may_cut": (0, 0)},
 }
-
-RUNS.append(lane_reset_phase)
-EXPECTATIONS["lane_reset_phase"] = {"segments": (48, 48), "terminators": (176, 176), "may_cut": (0, 0)}
 
 
 def check_run(name, figures):
