@@ -181,10 +181,9 @@ position of the marker sample. Segment k (0 to N - 1) covers samples S + 512k to
 Each channel queues up to four descriptors. A descriptor for a channel whose queue is full waits, and the stream stops
 behind it: ``s_axis_tready`` falls within three beats, and nothing behind the waiting descriptor is parsed until it is
 queued. The stream also stops while 28 descriptors are counted. A descriptor counts from its handshake until the result
-logic starts its last segment or its terminator. The limit is reached only while results wait, in a long result stall
-or behind a burst of descriptors that end with terminators at once. Every descriptor that
-the port takes goes to its channel's queue at once, unless the stream has stopped for a full queue. No accepted beat is
-ever lost.
+logic starts its last segment or its terminator. The limit is reached only while results wait, in a long result stall or
+behind a burst of descriptors that end with terminators at once. Every descriptor that the port takes goes to its
+channel's queue at once, unless the stream has stopped for a full queue. No accepted beat is ever lost.
 
 Threshold setting, type 2, one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
