@@ -319,3 +319,44 @@ releases 1.1 and 1.2 before the work started. Its cases B1 to B6 are below.
      - ``make releases-synth`` extracted d47a942 and synthesized release 1.0.
      - its netlist's MD5, 6c9933036843070e457af4d9fa63c0c2, equal to that of run ``power_record``'s release 1.0
        netlist (README, Release 2.0)
+
+Release 2.1
+-----------
+
+Release 2.1 changes the channel logic of release 2.0 in two places. Each row below was worked through the RTL of release
+2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Channel 0 marks a pulse every 600 samples, each descriptor is sent once the marker four pulses before its own has
+       passed, and ``m_axis_tready`` is low from 60 to 460 us. The 28-descriptor stop gated the push into the channel
+       queues and not ``s_axis_tready``, so the descriptors for the pulses at samples 20,200, 20,800 and 21,400 ended
+       their handshakes 38 us before their markers and waited unqueued across them. After the stall every later
+       descriptor was taken three pulses late, and each sweep was compressed with another pulse's replica.
+     - serious
+     - The stop counts descriptors from their handshake at the port until the result logic starts their last segment
+       or terminator, and closes ``s_axis_tready`` at 28. A descriptor that the port takes is queued at once unless the
+       stream has stopped for a full queue.
+     - bench case ``limit_reset`` (fails on release 2.0's RTL: the core reset behind the held descriptor comes early
+       and cuts a segment); ``stall_ahead`` runs a stall with descriptors sent two pulses ahead and passes on both
+       RTLs, because the bench judges the result stream and not the handshake's time against the marker
+   * - C2
+     - The lane reset synchronizer in ``clk_core`` clears at once from ``rst_rx0_n``, and its output went straight into
+       ``down_event``, which drives ``up``, ``waiting``, ``down_pending`` and ``queue_doomed`` through different logic.
+       With the assertion reaching ``down_pending`` one ``clk_core`` cycle after ``up`` (a simulation that models the
+       split), a lane reset in mid-sweep gave no terminator, the queued descriptors were not ended, and the next
+       segment of the sweep held samples from both sides of the reset. No zero-delay simulation of the RTL fails.
+     - serious
+     - Two ``clk_core`` flops (``u_core_lane_reset_level0`` and ``1``) between the reset synchronizer's output and the
+       channel logic. The read side of the lane FIFO keeps the synchronizer's output as its reset.
+     - bench case ``lane_reset_phase`` (22 lane resets per lane in mid-sweep, at assertion phases less than 50 ps apart
+       over the ``clk_core`` period, each checked for the sweep's terminator and the queued descriptors' terminators);
+       the sign-off crossings check
