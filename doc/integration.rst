@@ -216,12 +216,12 @@ tester holds the three resets at 1 and the functional clocks at 0 during shift, 
 
    * - Ports
      - Domain
-     - Flops (``closure_rel1``)
+     - Flops (``rel_2_1``)
      - Notes
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
-     - 567 or 568
-     - Chains 0, 2, 5, 8, 10 and 13 hold 567 flops and invert; the other ten hold 568 and do not
+     - 569 or 570
+     - The even chains hold 569 flops and invert; the odd ones hold 570 and do not
    * - ``scan_in[16]``, ``scan_out[16]``
      - lane 0
      - 384
@@ -232,53 +232,10 @@ tester holds the three resets at 1 and the functional clocks at 0 during shift, 
      - 384
      - Lane 1's capture flops, ordered as in chain 16
 
-The chains hold 9,850 flops in all, and in ``closure_rel1`` the scan shift check shifted every one of the 18 chains
-intact. No chain crosses a domain, and none ends on a synchronizer's first stage. The DFT view for the tester is the
-shift hand-off constraints together with this table. The chain order of each chain is written by the flow's clock tree
-stage into ``reports/scan_chains`` of its build folder.
-
-Release 1.1 adds its 26 new flops to seven of the core chains, each next to the core flop nearest to it, so the other
-eleven chains are those of release 1.0. The chain order of release 1.1 is in ``reports/scan_chains`` of the ECO's build
-folder (``build/monitor/flow``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 20 20 44
-
-   * - Chain
-     - Flops, release 1.0
-     - Flops, release 1.1
-     - ``scan_out`` inverted in release 1.1
-   * - 0
-     - 567
-     - 568
-     - no
-   * - 1
-     - 568
-     - 572
-     - no
-   * - 2
-     - 567
-     - 569
-     - yes
-   * - 3
-     - 568
-     - 572
-     - no
-   * - 4
-     - 568
-     - 576
-     - no
-   * - 6
-     - 568
-     - 574
-     - no
-   * - 10
-     - 567
-     - 568
-     - no
-
-The chains of release 1.1 hold 9,876 flops in all.
+The chains hold 9,880 flops in all, and in ``rel_2_1`` the scan shift check shifted every one of the 18 chains intact.
+No chain crosses a domain, and none ends on a synchronizer's first stage. The DFT view for the tester is the shift
+hand-off constraints together with this table. The chain order of each chain is written by the flow's clock tree stage
+into ``reports/scan_chains`` of its build folder.
 
 Spare cells
 -----------
@@ -324,41 +281,8 @@ What the views leave out
 - The constraints and timing views were read back at SS only (constraints) and at SS and FF (lane arcs). No chip-level
   timing with the views has been run.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 adds the monitor bit of the threshold setting (Kermesite-PC interface, Threshold setting). It is an ECO on
-release 1.0's final database: the ports, pins, outline, floorplan, power grid and placement of every release 1.0 cell are
-kept, so the abstract, the pin plan and the integration notes above hold for both releases. What changes for the chip:
-
-- The control partner may set bit 9 of a threshold word. A partner written for release 1.0 never sets it, so it sees
-  release 1.0's behaviour.
-- The 26 new flops add to seven core scan chains (Test, above); a tester program of release 1.0 does not fit release
-  1.1's chains.
-- ``make monitor-views`` writes release 1.1's views into ``build/monitor/flow/views`` from the ECO's final database of
-  run ``eco_monitor``, in the same sessions as release 1.0's. ``make monitor-views-check`` read them back in that run:
-  the hand-off constraints give the ECO sign-off run's slack in a fresh OpenSTA session (setup 12.36 ps and hold 21.11
-  ps in func, hold 4.34 ps in shift, each within 1 ps of sign-off), the lane arcs of the SS, TT and FF timing views
-  agree with the lane table of the same database, and the abstract agrees with the pin plan. ``make
-  views-check-bad`` on release 1.1's views showed each of the three checks failing on its bad input.
-- Timing at the ports moves by less than 2 ps: clk_core's port skew is 22.9 ps at SS, its insertion delay up to
-  339.4 ps at SS, and the lane table's smallest margin 35.4 ps (runs/eco_monitor.rst).
-
-Release 1.2
------------
-
-Release 1.2 is a power recovery on release 1.1's final database with no change of function: clock gates for held
-registers, shift-mode hold cells and RVT twins for cells with slack (eco/README.rst, Release 1.2). Ports, pins,
-outline, floorplan, power grid and the placement of every release 1.1 cell but the 23 removed leaf drivers are kept,
-and the scan chains are release 1.1's, so the notes above for release 1.1 hold. What changes for the chip:
-
-- ``make power-views`` writes release 1.2's views into ``build/power/flow/views`` from the final database, one session
-  a mode and a corner as for the other releases. In run ``power_record`` (and before it in run ``power_recovery``, on
-  the same DEF) ``make power-views-check`` read them back with 0 failing items in each check: the hand-off constraints
-  give the sign-off run's slack in a fresh OpenSTA session (setup 12.63 ps and hold 25.10 ps in func, hold 18.70 ps in
-  shift), the lane arcs of the SS, TT and FF timing views agree with the lane table, and the abstract agrees with the
-  pin plan. ``make views-check-bad`` on release 1.2's views (``FLOW_BUILD=build/power/flow``, with its sign-off
-  report) in the clone of run ``power_record``: each of the three checks failed on its bad input, as it should (54 s).
-- Timing at the ports: clk_core's port skew is 22.6 ps at SS, its insertion delay up to 339.5 ps at SS (rising edge,
-  not derated), and the lane table's smallest margin 35.4 ps.
-- Workload power at TT is 73.85 mW against release 1.1's 75.42 mW, with SRAM power at the specification's estimate.
+Releases 1.0, 1.1 and 1.2 are rebuilt from commit d47a942 with ``make releases``, and the integration notes of that
+commit describe their views, chains and timing.
