@@ -298,7 +298,7 @@ include $(CHECKS_MK)
 endif
 include eco/power_report.mk
 
-# make signoff builds release 2.0 to GDS, runs the sign-off command on its configuration and then the project's own
+# make signoff builds the head to GDS, runs the sign-off command on its configuration and then the project's own
 # checks on the same database. SIGNOFF_FLAGS passes --record or --release (one at a time: the command refuses both).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
