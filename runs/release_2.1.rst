@@ -161,3 +161,13 @@ What was not run or failed
 - rtl failed, as above. The power goal is missed by 0.028 mW.
 - ``signoff run --release`` was not run, since it allows nothing open.
 - The run is two invocations of make in one clone, with commits that touched no flow input pulled between them.
+- The project's clock tree check failed its insertion items at SS: ``FAIL insertion_SS 355.6 ps rising edge, not
+  derated, at u_pass_scheduler.g_channel[1].u_channel.sweep_started[0][5]$_SDFF_PP0_/CLK (limit 350)``, the falling
+  edge at 358.7 ps and the mean at 357.1 ps (limit 345). The clock path of that flop at SS runs ``core_node_2``
+  (BUFx24, 73.3 ps), ``core_region_7`` (BUFx24, 73.5 ps) and clock gate ``_123931_`` (ICGx5, 24 sinks, 45.3 ps); the
+  clock slew stage had left that gate at 68.5 ps slew, since no larger ICG exists. No fix was made in this run.
+- The other own checks passed on the final database: threshold share (SLVT 7.43%), starting utilization (51.70%),
+  lane table (smallest margin 27.3 ps, ``rx_data1[0]`` rising edge at SS, where release 2.0 had 40.8 ps), and the scan
+  shift and shift capture checks. ``make views``, ``make views-check`` (setup and hold in both modes equal to the
+  sign-off run's) and ``make views-check-bad`` (each check failed on its bad input) ran on it, and the floorplan check
+  on its placed database passed (spare distance 27.55 um).

@@ -11,13 +11,104 @@ power goal (73.85 mW against 73.4 mW), which stays open.
 
 Release 2.0 is the next base: release 1.1's function folded into the sources and built again from the RTL on release
 1.0's outline, with the power fixes at their cause, both clock edges under the insertion bound, and spare cells for
-metal-only changes.
+metal-only changes. Release 2.1, the head, mends two faults of release 2.0's channel logic (the 28-descriptor stop now
+closes the control port, and the lane resets reach the channel state through a synchronizer) and is laid out again
+from the RTL.
 
-![Release 2.0 final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_2.0.png)
+![Release 2.1 final layout: macros blue, flops yellow, other cells green, clock cells red](doc/images/layout_2.1.png)
 
-The picture shows the final routed database of release 2.0's run of record (macros in blue, flops in yellow, other
+The picture shows the final routed database of release 2.1's run of record (macros in blue, flops in yellow, other
 cells in green, clock tree cells in red), drawn by flow/layout_image.py from an outline dump. The spare cell groups
-show as short yellow and red strips in the channels between the macros. doc/images/layout_final.png is release 1.0's.
+show as short yellow and red strips in the channels between the macros. doc/images/layout_2.0.png is release 2.0's
+and doc/images/layout_final.png release 1.0's.
+
+## Release 2.1
+
+**Release 2.1 is not signed off.** Its run of record, `rel_2_1`, built the head's RTL (commit f889ff4) in a clean
+clone beside the folder of the locked limits, from an empty build folder, with `make gds` (8 threads, 117 minutes).
+The bench cases, model and documents that followed touch no flow input. With them pulled (commit f2b4cbd), `make
+signoff SIGNOFF_FLAGS=--record` ran in the same clone: synthesis ran again on the changed design.json and wrote the
+same netlist (MD5 2b643043b48461fb0cf789b571088fed), and the sign-off run gave **SIGNOFF FAIL** for `kermesite_pc`,
+26 passed, `lock` passed, with two misses (runs/release_2.1.rst):
+
+- rtl: `1240 of 9970 registers' next states differ from the RTL` and `22 of 3301 macro inputs differ`. Synthesis
+  merged two pairs of identical registers of the pass scheduler (`read_start` into `forward_event`, `read_channel`
+  into `forward_event_channel`), the check paired neither RTL register, and the segment buffer's read control and all
+  behind it differed. equiv against the synthesis netlist (9,907 of 9,907) and gatesim (24 of 24) pass. With the two
+  registers written as the wires that they equal, a trial `signoff run --only rtl` on the same final netlist passed
+  6 of 6. That RTL synthesizes to another netlist, so it waits for the next layout.
+- The power goal: 73.428 mW against 73.4 mW (signoff/pending).
+
+The project's own checks on the same database (`make checks`): the clock tree check fails its insertion items at SS,
+355.6 ps on the rising edge and 358.7 ps on the falling edge against the specification's 350 ps, and 357.1 ps mean
+against the check's 345 ps, at the 73 channel 1 flops of the pass scheduler and 68 other late sinks; every other item
+of it passes. The lane table (27.3 ps smallest margin), threshold share, starting utilization, scan shift and shift
+capture checks pass. `make views` wrote the hand-off views and `make views-check` read them back with 0 failing items,
+and `make views-check-bad` failed each check on its bad input. The floorplan check on the placed database passes
+(spare distance 27.55 um). `signoff run --release` was not run.
+
+What changed from release 2.0:
+
+- The 28-descriptor stop counts descriptors from their handshake at the control port until the result logic starts
+  their last segment or terminator, and closes `s_axis_tready` at 28, so a descriptor that the port takes is queued at
+  once (Kermesite-PC interface, Control stream). Bench case `limit_reset` fails on release 2.0's RTL and passes now;
+  `stall_ahead` runs the stall with descriptors sent ahead.
+- The channel logic takes each lane reset through two `clk_core` flops behind its reset synchronizer, and the lane
+  FIFO's read side keeps the synchronizer's output as its reset. Bench case `lane_reset_phase` resets each lane 22
+  times in mid-sweep at phases less than 50 ps apart over the `clk_core` period. No zero-delay simulation fails
+  without the mend; the failing case is in the design review (C2).
+- The specification states what was left to guess: saturation of every butterfly and twiddle output, what the stop
+  counts, that a sweep ending at its marker never becomes the previous sweep, which events leave the pulse counts
+  alone, and when a descriptor's handshake must end (before the first unit interval of its marker sample; within
+  30 ns after it, that marker or the next takes it).
+
+| Target | Limit or goal | Release 2.1 (`rel_2_1`) | Release 2.0 (`base_2_0`) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **FAIL: rtl; power goal open** | OPEN: power goal |
+| Workload power at TT (goal) | at most 73.4 mW | **73.428 mW, open** | 73.778 mW |
+| Register equivalence with the RTL | every register | **1,240 of 9,970 differ** | 10,070 of 10,070 |
+| Register equivalence with the synthesis netlist | every register | 9,907 of 9,907 | 9,903 of 9,903 |
+| Throughput, bench run `throughput` | at most 2,048 cycles per segment | 2,048 | 2,048 |
+| Bench runs on RTL, gate simulation | all pass | 12 of 12 (15 cases); 24 of 24 | 12 of 12; 24 of 24 |
+| Line and branch coverage | 90% each | 99.87% and 99.06% | 99.87% and 98.93% |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +3.4 ps | +9.9 ps |
+| Hold, both modes, SS/TT/FF | slack at least 0 | +7.5 ps | +1.3 ps |
+| Port skew, clk_core | 50 ps | 19.2 ps (SS) | 17.9 ps |
+| Clock-pin slew at TT | 60 ps | 52.2 ps | 54.9 ps |
+| Data slew | Liberty's (0.32 ns at SS) | 0.2529 ns | 0.2557 ns |
+| clk_core insertion, rising edge, SS / TT / FF | 350 ps | **355.6** / 295.6 / 265.4 ps | 341.3 / 282.2 / 252.2 ps |
+| clk_core insertion, falling edge, SS / TT / FF | 350 ps | **358.7** / 299.0 / 269.4 ps | 348.5 / 287.7 / 257.1 ps |
+| Mean of the two edges at SS; distortion, SS / TT / FF | 345 ps; 10 ps | **357.1 ps**; 9.2 / 6.0 / 5.2 ps | 344.9 ps; 9.8 / 6.6 / 5.7 ps |
+| clk_core skew, SS / TT / FF | 80 ps | 68.4 / 63.2 / 62.2 ps | 58.3 / 54.1 / 52.7 ps |
+| Lane margin to +/-60 ps, SS and FF | 25 ps | 27.3 ps | 40.8 ps |
+| SLVT share | at most 32% | 7.43% | 6.56% |
+| Starting utilization | 51.5 to 52.5% | 51.70% (release 1.0's core) | 51.72% |
+| Die area (outline goal) | at most 79,200 um2 | 79,170 um2 | 79,170 um2 |
+| Static IR drop per rail | 2% | VDD 1.54%, VSS 1.47% | VDD 1.31%, VSS 1.47% |
+| Spare cells: groups; worst distance to a whole group | 30 um | 57 groups of 16; 27.55 um | 57 groups; 27.55 um |
+| DRC, LVS, routing | clean | pass, pass, 0 violations | pass, pass, 0 |
+| Scan chains | every chain shifts | 18 of 18 (9,880 flops) | 18 of 18 (9,876) |
+| Cells after synthesis; cell area | (reported) | 69,349; 11,271 um2 | 69,476; 11,298 um2 |
+
+Release 2.1's figures come from the sign-off run of `rel_2_1` (recorded in runs/signoff.csv with `--record`) and from
+the project's own checks, views checks and floorplan check on the same database.
+
+Open and weak points of release 2.1:
+
+- rtl fails as above (signoff/pending). The next layout takes the RTL with the two duplicate registers removed.
+- The clock tree check's insertion items fail at SS (signoff/pending, key `clock_tree`). The tree of this layout puts
+  141 sinks over 345 ps where release 2.0's had none over 341.3 ps. The latest hang on clock gate `_123931_`
+  (ICGx5 driving 24 flops of the channel 1 sweep table, 45.3 ps at SS), which the clock slew stage could not step up,
+  under region buffer `core_region_7` and node `core_node_2` (BUFx24, 73.5 and 73.3 ps at SS). The fix was not made.
+- The power goal is missed by 0.028 mW (signoff/pending).
+- Setup at SS is +3.4 ps, the thinnest margin of the release; the lane margin fell from 40.8 to 27.3 ps
+  (`rx_data1[0]`, rising edge, SS), within its 25 ps goal.
+- `signoff run --release` was not run, since it allows nothing open.
+- Bench case `stall_ahead` passes on release 2.0's RTL too, since the bench judges the result stream and not the
+  handshake's time against the marker. The locked cases `lane_reset` and `resets` hold a lane 1 reset for 8.0 ns and
+  15.999 ns, under the 16 ns minimum; they are locked and were left as they are.
+- The run is two invocations of make in one clone (above); a rebuild of the head in one make has not been run.
 
 ## Release 2.0
 
