@@ -22,6 +22,8 @@ module control_tb #(
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tlast = 1'b0;
   logic         s_axis_tready;
+  logic         descriptor_taken;
+  logic         port_credit = 1'b1;
   logic         descriptor_valid;
   logic         descriptor_ready = 1'b0;
   logic         descriptor_channel;
@@ -47,6 +49,8 @@ module control_tb #(
     .s_axis_tvalid         (s_axis_tvalid),
     .s_axis_tlast          (s_axis_tlast),
     .s_axis_tready         (s_axis_tready),
+    .descriptor_taken      (descriptor_taken),
+    .port_credit           (port_credit),
     .descriptor_valid      (descriptor_valid),
     .descriptor_ready      (descriptor_ready),
     .descriptor_channel    (descriptor_channel),
@@ -192,6 +196,7 @@ module control_tb #(
   // SCHEDULER MODEL
   // Accepts descriptors at random into four-entry queues per channel and holds each one's hop busy for a while.
   int  ready_percent = 60;
+  int  credit_percent = 100;
   int  busy_cycles_maximum = 200;
   int  active_hop[$];
   int  active_channel[$];
@@ -309,6 +314,7 @@ module control_tb #(
     end
     hop_busy <= busy_next;
     descriptor_ready <= $urandom_range(99) < ready_percent && channel_count(descriptor_channel) < 4;
+    port_credit <= $urandom_range(99) < credit_percent;
   end
 
   // PORT CHECKS
@@ -318,6 +324,8 @@ module control_tb #(
   int   port_bin = 0;
   int   cycles_since_header = 0;
   bit   last_accept_was_load_header = 1'b0;
+  bit   taken_expected;
+  int   descriptors_taken = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -329,6 +337,18 @@ module control_tb #(
         fail("s_axis_tready high in the cycle after a replica load header");
       end
       last_accept_was_load_header = 1'b0;
+
+      // Descriptor credit: the port is closed without it, and descriptor_taken marks exactly the descriptor beats
+      if (!port_credit && s_axis_tready) begin
+        fail("s_axis_tready high without port_credit");
+      end
+      taken_expected = s_axis_tvalid && s_axis_tready && port_at_header && s_axis_tlast && s_axis_tdata[31:28] == 4'd1
+                     && s_axis_tdata[21:16] != 6'd0 && s_axis_tdata[21:16] <= 6'd32;
+      if (descriptor_taken !== taken_expected) begin
+        fail($sformatf("descriptor_taken %b on a beat %h, expected %b", descriptor_taken, s_axis_tdata, taken_expected));
+      end
+      descriptors_taken += int'(taken_expected);
+
       if (s_axis_tvalid && s_axis_tready) begin
         beats_accepted++;
         if (port_at_header && !s_axis_tlast && s_axis_tdata[31:28] == 4'd3) begin
@@ -537,9 +557,11 @@ module control_tb #(
     busy_cycles_maximum = 200;
     for (int n = 0; n < 400; n++) begin
       ready_percent = $urandom_range(10, 100);
+      credit_percent = $urandom_range(50, 100);
       gap_percent = $urandom_range(0, 50);
       random_packet();
     end
+    credit_percent = 100;
     expect_drained("random traffic");
 
     // Core reset of the minimum length in mid-load, with s_axis_tready high and both monitor bits set
@@ -578,9 +600,9 @@ module control_tb #(
     send_descriptor(1'b0, 1'b0, 4'(REPLICA_COUNT), 6'd2, 16'd3);
     expect_drained("after core reset");
 
-    $display("control bench: %0d descriptors (%0d with monitor) and %0d replica writes checked; sent %0d descriptors, %0d thresholds, %0d loads, %0d dropped packets",
-             descriptors_checked, monitor_descriptors, writes_checked, descriptors_sent, thresholds_sent, loads_sent,
-             dropped_sent);
+    $display("control bench: %0d descriptors (%0d with monitor) and %0d replica writes checked, %0d descriptors taken at the port; sent %0d descriptors, %0d thresholds, %0d loads, %0d dropped packets",
+             descriptors_checked, monitor_descriptors, writes_checked, descriptors_taken, descriptors_sent,
+             thresholds_sent, loads_sent, dropped_sent);
     if (errors == 0) begin
       $display("CONTROL PASS");
     end else begin

@@ -15,6 +15,8 @@ module scheduler_tb;
   logic [1:0]           lane_reset_active = '0;
   logic [1:0][31:0]     lane_sample = '0;
   logic [1:0][17:0]     written_count;
+  logic                 descriptor_taken = 1'b0;
+  logic                 port_credit;
   logic                 descriptor_valid = 1'b0;
   logic                 descriptor_ready;
   logic                 descriptor_channel = 1'b0;
@@ -56,6 +58,8 @@ module scheduler_tb;
     .lane_lock_lost       (lane_lock_lost),
     .lane_reset_active    (lane_reset_active),
     .written_count        (written_count),
+    .descriptor_taken     (descriptor_taken),
+    .port_credit          (port_credit),
     .descriptor_valid     (descriptor_valid),
     .descriptor_ready     (descriptor_ready),
     .descriptor_channel   (descriptor_channel),
@@ -181,9 +185,20 @@ module scheduler_tb;
     descriptor_count++;
   endfunction
 
+  // The control port's handshake: one cycle of descriptor_taken once port_credit is high.
+  task automatic take_at_port();
+    @(negedge clk);
+    while (!port_credit) begin
+      @(negedge clk);
+    end
+    descriptor_taken = 1'b1;
+    @(negedge clk);
+    descriptor_taken = 1'b0;
+  endtask
+
   // Inputs change and handshakes are judged at the falling edge, clear of the rising edge's updates.
   task automatic send(int channel, bit restart, int hop, bit hop_ok, int segments, int delay);
-    @(negedge clk);
+    take_at_port();
     descriptor_valid = 1'b1;
     descriptor_channel = 1'(channel);
     descriptor_restart = restart;
@@ -723,6 +738,7 @@ module scheduler_tb;
     expect_idle("fast_lanes");
   endtask
 
+  // With the result side stalled, the port takes exactly 28 descriptors, and each one that it takes is pushed at once.
   task automatic scenario_intake_stall();
     int sent;
     int stalled;
@@ -733,36 +749,48 @@ module scheduler_tb;
     for (int d = 0; d < 40; d++) begin
       expected[0].push_back("T");
     end
-    @(negedge clk);
-    descriptor_valid = 1'b1;
     descriptor_channel = 1'b0;
     descriptor_restart = 1'b0;
     descriptor_hop = 4'd1;
     descriptor_hop_ok = 1'b1;
     descriptor_segments = 6'd1;
     descriptor_delay = 16'd0;
-    name_descriptor(0);
+    @(negedge clk);
     while (sent < 40 && stalled < 2000) begin
-      if (descriptor_ready) begin
+      if (port_credit) begin
+        descriptor_taken = 1'b1;
+        @(negedge clk);
+        descriptor_taken = 1'b0;
+        descriptor_valid = 1'b1;
+        name_descriptor(0);
+        if (!descriptor_ready) begin
+          fail($sformatf("intake_stall: descriptor %0d taken at the port but not pushed at once", sent));
+        end
+        @(negedge clk);
+        descriptor_valid = 1'b0;
         sent++;
         stalled = 0;
       end else begin
         stalled++;
+        @(negedge clk);
       end
-      @(negedge clk);
     end
     stall_taken = sent;
-    if (sent > 28) begin
-      fail($sformatf("intake_stall: %0d descriptors accepted while the result side was stalled", sent));
+    if (sent != 28) begin
+      fail($sformatf("intake_stall: %0d descriptors taken at the port while the result side was stalled", sent));
     end
     result_ready = 1'b1;
     while (sent < 40) begin
-      if (descriptor_ready) begin
-        sent++;
+      take_at_port();
+      descriptor_valid = 1'b1;
+      name_descriptor(0);
+      while (!descriptor_ready) begin
+        @(negedge clk);
       end
       @(negedge clk);
+      descriptor_valid = 1'b0;
+      sent++;
     end
-    descriptor_valid = 1'b0;
     drain("intake_stall", 100000);
     expect_idle("intake_stall");
   endtask
