@@ -494,11 +494,10 @@ the same build folder run in turn, because the flow and both floorplan checks sh
 runs share build/xcheck. A step whose prerequisite failed is not run and counts as failed. Each step writes its log in
 build/ci and prints PASS or FAIL with its time when it ends, and the run ends with the counts and the wall time.
 
-`make ci` in a clean clone of commit b914c5c, from an empty build folder with `CI_THREADS=6`, gave 18 passed, 0
-failed in 1,061 s, with `lock` passed in each sign-off run (commit 3a18f04, beside the run of record's flow: 18 passed
-in 1,095 s; the fold commit ca81def: 19 passed in 1,089 s, with the step of release 1.2's plan finder that left
-later). The flow sets the time: its global placement runs on one thread for most of its length, so more threads for
-the flow would not shorten it. The later commit da0b1c4 changes notes only.
+`make ci` in a clean clone of commit 05e2369, from an empty build folder with `CI_THREADS=6`, gave 18 passed, 0
+failed in 1,175 s, with `lock` passed in its sign-off runs; a scratch flow of 8 threads ran beside it. The flow sets the
+time: its global placement runs on one thread for most of its length, so more threads for the flow would not shorten
+it. Later commits change notes only.
 
 `make signoff` builds the head to GDS, runs the sign-off command on signoff/kermesite_pc.toml (`SIGNOFF_THREADS`,
 default 8; `SIGNOFF_FLAGS` passes `--record` or `--release`) and the project's own checks on the same database
