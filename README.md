@@ -41,11 +41,11 @@ same netlist (MD5 2b643043b48461fb0cf789b571088fed), and the sign-off run gave *
 
 The project's own checks on the same database (`make checks`): the clock tree check fails its insertion items at SS,
 355.6 ps on the rising edge and 358.7 ps on the falling edge against the specification's 350 ps, and 357.1 ps mean
-against the check's 345 ps, at the 73 channel 1 flops of the pass scheduler and 68 other late sinks; every other item
-of it passes. The lane table (27.3 ps smallest margin), threshold share, starting utilization, scan shift and shift
-capture checks pass. `make views` wrote the hand-off views and `make views-check` read them back with 0 failing items,
-and `make views-check-bad` failed each check on its bad input. The floorplan check on the placed database passes
-(spare distance 27.55 um). `signoff run --release` was not run.
+against the check's 345 ps. 123 sinks are over 350 ps on either edge, 66 of them flops of channel 1 in the pass
+scheduler; every other item of it passes. The lane table (27.3 ps smallest margin), threshold share, starting
+utilization, scan shift and shift capture checks pass. `make views` wrote the hand-off views and `make views-check` read
+them back with 0 failing items, and `make views-check-bad` failed each check on its bad input. The floorplan check on
+the placed database passes (spare distance 27.55 um). `signoff run --release` was not run.
 
 What changed from release 2.0:
 
@@ -57,6 +57,9 @@ What changed from release 2.0:
   FIFO's read side keeps the synchronizer's output as its reset. Bench case `lane_reset_phase` resets each lane 22
   times in mid-sweep at phases less than 50 ps apart over the `clk_core` period. No zero-delay simulation fails
   without the mend; the failing case is in the design review (C2).
+- The control and scheduler unit benches drive and check the port credit: the port closes without it, exactly 28
+  descriptors are taken with the result side stalled, and each is pushed at once. Each check failed once on a scratch
+  copy of the RTL with the fault put back.
 - The specification states what was left to guess: saturation of every butterfly and twiddle output, what the stop
   counts, that a sweep ending at its marker never becomes the previous sweep, which events leave the pulse counts
   alone, and when a descriptor's handshake must end (before the first unit interval of its marker sample; within
@@ -98,9 +101,10 @@ Open and weak points of release 2.1:
 
 - rtl fails as above (signoff/pending). The next layout takes the RTL with the two duplicate registers removed.
 - The clock tree check's insertion items fail at SS (signoff/pending, key `clock_tree`). The tree of this layout puts
-  141 sinks over 345 ps where release 2.0's had none over 341.3 ps. The latest hang on clock gate `_123931_`
-  (ICGx5 driving 24 flops of the channel 1 sweep table, 45.3 ps at SS), which the clock slew stage could not step up,
-  under region buffer `core_region_7` and node `core_node_2` (BUFx24, 73.5 and 73.3 ps at SS). The fix was not made.
+  123 sinks over 350 ps where release 2.0's latest sink was at 348.5 ps (falling edge). The latest hang on clock gate
+  `_123931_` (ICGx5 driving 24 flops of the channel 1 sweep table, 45.3 ps at SS), which the clock slew stage could not
+  step up, under region buffer `core_region_7` and node `core_node_2` (BUFx24, 73.5 and 73.3 ps at SS). The fix was not
+  made.
 - The power goal is missed by 0.028 mW (signoff/pending).
 - Setup at SS is +3.4 ps, the thinnest margin of the release; the lane margin fell from 40.8 to 27.3 ps
   (`rx_data1[0]`, rising edge, SS), within its 25 ps goal.
