@@ -19,6 +19,10 @@ Causes and fixes
   lane-down action. rtl/kermesite_pc.sv now takes the channel's lane reset through two more ``clk_core`` flops
   (``sync_bit`` instances ``u_core_lane_reset_level0`` and ``1``). The read side of the lane FIFO keeps the
   synchronizer's output as its reset.
+- The other places where a reset synchronizer's output feeds logic that is not a reset were read and left as they are:
+  ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the core reset so that they fall at its assertion, as the
+  plan specifies, and the FFT's clock-gate enable is held open during the core reset so that the reset reaches its
+  flops.
 
 Tests
 -----

@@ -473,7 +473,9 @@ its bad input. The design is flat, so its sign-off timing is the flat timing of 
 Releases 1.0, 1.1 and 1.2 are rebuilt by `make releases`: it extracts commit d47a942 into build/releases/d47a942
 and runs that commit's own `make signoff-all` there (about four hours). `make releases-synth` runs it only as far as
 release 1.0's synthesis and prints the netlist's MD5. The locked limits are not found from that folder, so the
-sign-off command reports their lock item as not applicable there. `make power-report` writes the power report of a
+sign-off command reports their lock item as not applicable there. The ECO scripts in eco/ that the head's flow does
+not run (the cone finder, patch, repair, threshold swap, finish and image dump of releases 1.1 and 1.2; eco/README.rst)
+stay in the tree outside the build and CI, and run at commit d47a942. `make power-report` writes the power report of a
 sign-off run and its database (`POWER_SIGNOFF` and `REPORT_FLOW`).
 
 ## Tools
