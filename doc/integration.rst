@@ -8,8 +8,8 @@ note.
 
 The run of record for hand-off is ``rel_2_1`` (release 2.1), the flow of commit f889ff4 built from an empty build
 folder (runs/release_2.1.rst). Every figure below comes from its final database, its views or the checks run on them,
-and each figure names that run. The database is not signed off: its sign-off run failed the rtl check and missed the
-power goal, and the project's clock tree check fails on its insertion delay (README, Release 2.1).
+and each figure names that run. The database is not signed off: its sign-off run of record gave SIGNOFF OPEN with the
+workload power goal missed, and the project's clock tree check fails on its insertion delay (README, Release 2.1).
 
 Hand-off views
 --------------

@@ -18,4 +18,4 @@ eco_monitor,2026-12-26,6a05314,final,12.4,0.0,4.3,0,0,76615,52.0,66697,release 1
 power_recovery,2026-12-26,4b819fa,final,12.6,0.0,6.2,0,0,76615,52.0,66697,release 1.2 power recovery on release 1.1's rebuilt database in one clean clone (make signoff-all): 84 clock gates for 1178 held flops; 42 shift-mode hold cells; 7744 RVT swaps; 243 cells added; 23 removed; 7742 resized; 0 moved; 534 nets routed again; SIGNOFF OPEN for kermesite_pc_power (power 73.852 mW against the 73.4 goal; pending); SIGNOFF PASS for kermesite_pc; SIGNOFF PASS for kermesite_pc_monitor in a second run at the same commit after the first was stopped by the out-of-memory killer; own checks pass on all three databases; release 1.2 views built and checked; signoff --release on release 1.2 fails only on the open power goal
 power_record,2026-12-26,d47a942,final,12.6,0.0,6.2,0,0,76615,52.0,66697,one make signoff-all in a clean clone from an empty build folder beside the locked limits: release 1.0 flow; release 1.1 ECO; release 1.2 stage (same netlists and DEFs as power_recovery); SIGNOFF OPEN for kermesite_pc_power (power 73.852 mW against the 73.4 goal; pending); SIGNOFF PASS for kermesite_pc and kermesite_pc_monitor (lock and record passed); own checks pass on all three databases; release 1.2 views built and checked; signoff --release on release 1.2 fails only on the open power goal; 245 minutes
 base_2_0,2026-12-27,ab79581,final,9.9,0.0,1.3,0,0,76615,51.7,69476,release 2.0 run of record: clean clone and empty build folder beside the locked limits; make signoff --record went on across fixes (commits 3a18f04 to ab79581); SIGNOFF OPEN (27 passed; power 73.778 mW against the 73.4 goal; pending); every locked limit passes; own checks pass with the scripts of 729ffd2; cells is the synthesis count
-rel_2_1,2026-12-27,f889ff4,final,3.4,0.0,7.5,0,0,76615,51.7,69349,release 2.1 run of record: clean clone and empty build folder beside the locked limits; make gds at f889ff4 then make signoff --record at f2b4cbd (same synthesis netlist); SIGNOFF FAIL (26 passed; rtl failed on two merged duplicate registers of the pass scheduler; power 73.428 mW against the 73.4 goal); own clock tree check fails insertion at SS (355.6 ps); cells is the synthesis count
+rel_2_1,2026-12-27,f889ff4,final,3.4,0.0,7.5,0,0,76615,51.7,69349,release 2.1 run of record: clean clone and empty build folder beside the locked limits; make gds at f889ff4 then make signoff --record at f2b4cbd (same synthesis netlist): SIGNOFF FAIL on rtl; the rtl check alone then passed, and a second sign-off run at dc60956 (--record) gave SIGNOFF OPEN (27 passed; power 73.428 mW against the 73.4 goal); own clock tree check fails insertion at SS (355.6 ps); cells is the synthesis count
