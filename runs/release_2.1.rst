@@ -72,6 +72,10 @@ and the stages behind it were not run again.
        stepped up), fill and final reports, GDS
    * - 14:30 to 15:41
      - synthesis again (same netlist), bumps, sign-off run (71 min at ``-j 8``), then ``make checks``
+   * - 16:25 to 16:28
+     - ``signoff run --only rtl,goals`` at feee844: every rtl item passed (198 s)
+   * - 16:33 to 17:29
+     - second sign-off run at dc60956 (56 min at ``-j 8``, ``--record``): SIGNOFF OPEN
 
 Stage reports of the flow (SS with 5% OCV, slow and fast corners in one session):
 
