@@ -29,7 +29,7 @@ place: $(FLOW_BUILD)/9_place.odb $(FLOW_BUILD)/reports/timing_place.txt
 cts: $(FLOW_BUILD)/10_cts.odb
 groute: $(FLOW_BUILD)/11_groute.odb
 route: $(FLOW_BUILD)/12_route.odb
-eco: $(FLOW_BUILD)/13_slew.odb
+eco: $(FLOW_BUILD)/13_hold.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 bumps: signoff/bumps.toml
@@ -163,7 +163,19 @@ $(FLOW_BUILD)/13_slew.odb: $(STAMPS)/slew.sum
 	$(OPENROAD) flow/clock_slew.tcl > $(LOGS)/13_slew.log 2>&1 || (tail -20 $(LOGS)/13_slew.log; false)
 	@grep "^clock slew:" $(LOGS)/13_slew.log | tail -8
 
-$(STAMPS)/final.sum: $(FLOW_BUILD)/13_slew.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/report_stage.tcl \
+# The clock slew stage's larger drivers launch earlier, so functional hold is mended once more on a copy of its
+# database, with parasitics extracted from that copy in a session of its own.
+$(STAMPS)/hold.sum: $(FLOW_BUILD)/13_slew.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl eco/extract.tcl \
+		flow/final_hold.tcl eco/route_near.tcl FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/13_hold.odb: $(STAMPS)/hold.sum
+	cp $(FLOW_BUILD)/13_slew.odb $@
+	ECO_DATABASE=$@ $(OPENROAD) eco/extract.tcl > $(LOGS)/13_hold_extract.log 2>&1 || \
+		(tail -20 $(LOGS)/13_hold_extract.log; false)
+	ECO_DATABASE=$@ $(OPENROAD) flow/final_hold.tcl > $(LOGS)/13_hold.log 2>&1 || (tail -20 $(LOGS)/13_hold.log; false)
+	@grep "^hold:" $(LOGS)/13_hold.log | tail -8
+
+$(STAMPS)/final.sum: $(FLOW_BUILD)/13_hold.odb $(FLOW_SDC) $(FLOW_CONFIG) flow/corners.tcl flow/report_stage.tcl \
 		flow/finish.tcl FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sum

@@ -4,7 +4,8 @@ ECO stages
 These scripts change a routed database of the head without running the flow again. They start from the head's final
 database, ``build/flow/6_final.odb`` (``ECO_START``), and write into a build folder of their own (``FLOW_BUILD``). The
 flow's own shift-mode hold stage runs ``extract.tcl``, ``func_slack.tcl`` and ``shift_hold.tcl`` on its routed database
-(``ECO_DATABASE``), that stage and the clock slew stage route with ``route_near.tcl``, and ``make power-report`` runs the power report. The head's make and CI run none of the others
+(``ECO_DATABASE``), the flow's final hold stage (``flow/final_hold.tcl``) runs ``extract.tcl`` on a copy of the
+clock slew stage's database, those stages and the clock slew stage route with ``route_near.tcl``, and ``make power-report`` runs the power report. The head's make and CI run none of the others
 (``cone_patch.py``, ``patch.tcl``, ``repair.tcl``, ``swap.tcl``, ``finish.tcl`` and ``image_dump.tcl``). They ran at
 commit d47a942, where release 1.1's monitor bit was made with them on release 1.0's database and release 1.2's power
 stage on release 1.1's, and ``make releases`` runs them there to rebuild both releases. Release 2.1 needed none of

@@ -2,7 +2,7 @@ source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report_stage.tcl
 source $platform_dir/liberty_suppressions.tcl
-load_corners $build_dir/13_slew.odb
+load_corners $build_dir/13_hold.odb
 load_timing
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

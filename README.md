@@ -489,8 +489,9 @@ as `FLOW_BUILD`, so two rules name one file); the checks build nothing there.
 `make gds` builds from the RTL to `build/flow/6_final.gds` through the stages synth, scan, floorplan, macros, pins,
 power, spare cells, global placement, scan stitching, repair, detailed placement, clock trees (`cts`), global route,
 detailed route (`route`), ECO (`eco`: slew repair, extraction, clock balance and hold and setup repair on the routed
-database, then a full detailed route; shift-mode hold at the register pins; clock-pin slew at the tree's drivers),
-fill and final reports (`final`).
+database, then a full detailed route; shift-mode hold at the register pins; clock-pin slew at the tree's drivers;
+functional hold once more at each endpoint under 5 ps, whose launch the larger drivers made earlier), fill and final
+reports (`final`).
 Each stage reruns when the content of one of its inputs changes.
 `make views` writes the hand-off views into `build/flow/views`: each mode's SDC with resolved values, a Liberty timing
 view for each of SS, TT and FF, the abstract LEF, the netlist without fill and taps, and copies of the GDS and the SPEF.
