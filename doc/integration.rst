@@ -6,10 +6,10 @@ edge toward the timing controller and its east edge toward the video processor. 
 chip integration and what the chip must provide around it. The ports and their timing are in the Kermesite-PC interface
 note.
 
-The run of record for hand-off is ``rel_2_1`` (release 2.1), the flow of commit f889ff4 built from an empty build
-folder (runs/release_2.1.rst). Every figure below comes from its final database, its views or the checks run on them,
-and each figure names that run. The database is not signed off: its sign-off run of record gave SIGNOFF OPEN with the
-workload power goal missed, and the project's clock tree check fails on its insertion delay (README, Release 2.1).
+The run of record for hand-off is ``rec_2_1`` (release 2.1), the flow of commit 230ca9d built from an empty build
+folder (runs/record_2.1.rst). Every figure below comes from its final database, its views or the checks run on them,
+and each figure names that run. Its sign-off verdict and the project's own checks on the same database are in the
+README (Release 2.1).
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ corner, so that no view mixes two corners.
      - Timing views from ``write_timing_model``, one session each, made from the functional hand-off constraints
        without port drivers and loads
    * - ``kermesite_pc.lef``
-     - Abstract from ``write_abstract_lef -bloat_occupied_layers``. In ``rel_2_1`` it is 200.016 x 395.82 um,
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``. In ``rec_2_1`` it is 200.016 x 395.82 um,
        with 125 signal pins on M4 (west and east) and M5 (north and south), obstructions on M1 to M7, and the M8 and M9
        straps as the ``VDD`` and ``VSS`` pins (54 and 55 shapes)
    * - ``kermesite_pc.v``
@@ -75,7 +75,7 @@ the only unclocked register pins that the view check accepts.
        no other signal pin and none above M7, obstructions on exactly M1 to M7, supply pins on M8 and M9
      - ``rx_data0[0]`` and ``rx_data0[1]`` exchanged
 
-We ran ``make views-check`` and ``make views-check-bad`` on the views of ``rel_2_1``, with the whole sign-off run of
+We ran ``make views-check`` and ``make views-check-bad`` on the views of ``rec_2_1``, with the whole sign-off run of
 the same database as the reference for slack. The results follow.
 
 .. list-table::
@@ -87,20 +87,20 @@ the same database as the reference for slack. The results follow.
      - Sign-off
      - Check
    * - ``func`` worst setup slack
-     - +3.44 ps
-     - +3.44 ps
+     - +4.14 ps
+     - +4.14 ps
      - pass
    * - ``func`` worst hold slack
-     - +24.55 ps
-     - +24.55 ps
+     - +23.81 ps
+     - +23.81 ps
      - pass
    * - ``shift`` worst setup slack
-     - +2648.80 ps
-     - +2648.80 ps
+     - +2665.49 ps
+     - +2665.49 ps
      - pass
    * - ``shift`` worst hold slack
-     - +9.27 ps
-     - +9.27 ps
+     - +9.30 ps
+     - +9.30 ps
      - pass
 
 The lane checks of the three timing views and the abstract passed as well, and each check failed on its bad input. The
@@ -121,18 +121,18 @@ derates and uncertainty, from an ideal edge at the pins. The lane clocks also ca
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Corner (``rel_2_1``)
+   * - Corner (``rec_2_1``)
      - Lane setup arcs
      - Lane hold arcs
      - Insertion delay, ``rx_clk0`` / ``rx_clk1``
    * - SS
-     - +24.4 to +54.2 ps
-     - -17.5 to +32.2 ps
-     - 80 to 123 ps / 103 to 145 ps
+     - +24.4 to +52.9 ps
+     - -16.2 to +32.2 ps
+     - 80 to 122 ps / 103 to 144 ps
    * - FF
-     - +13.0 to +30.2 ps
-     - -7.9 to +15.5 ps
-     - 44 to 75 ps / 56 to 90 ps
+     - +13.0 to +29.1 ps
+     - -6.9 to +15.5 ps
+     - 44 to 74 ps / 56 to 89 ps
 
 The view check compares these arcs with the lane capture table. The table's slack holds the 5% derates on the delays,
 the uncertainty (30 ps setup, 10 ps hold) and the SDC's port drivers, so the check takes the derates and uncertainty back
@@ -142,7 +142,7 @@ pin-to-CK. What remains between the two is bounded as follows.
 
 - The table rounds slack and delays to 0.1 ps, which moves an expected value by at most 0.25 ps.
 - The table merges rising and falling data. Its derate correction can pick the other transition than its slack, which is
-  at most 5% of the pin-to-D spread (at most 10.1 ps at SS in ``rel_2_1``), 0.5 ps.
+  at most 5% of the pin-to-D spread (at most 10.3 ps at SS in ``rec_2_1``), 0.5 ps.
 - The table's BUFx4 drivers on a lane pin (0.66 to 0.68 fF at SS, read on release 1.0's database, whose lane pins and
   first cells release 2.1 keeps) and on its clock pin (0.87 to 0.89 fF) cancel except for their load difference, at
   most 0.23 fF at about 1.6 ps/fF at SS, so 0.4 ps.
@@ -150,7 +150,7 @@ pin-to-CK. What remains between the two is bounded as follows.
   about 0.28 ps of delay per ps of input slew at SS, so the first data cell and the first clock cell each move by about
   3.4 ps, and in the same direction, so their difference stays within that.
 
-Together these come to 4.6 ps, and the check allows 5 ps. In ``rel_2_1`` the largest difference was 1.0 ps, on
+Together these come to 4.6 ps, and the check allows 5 ps. In ``rec_2_1`` the largest difference was 1.1 ps, on
 ``rx_frame0``'s falling-edge setup arc at SS.
 
 The block's budget of +/-60 ps between pin-to-D and pin-to-CK on every capture flop starts at its pins, and the data
@@ -165,9 +165,9 @@ Clocks and resets
 -----------------
 
 - ``clk_core`` is the chip PLL's 1.0 GHz clock, locked to the sample reference, and enters on the south edge. Its
-  insertion delay in the timing views is 283 to 355 ps at SS and 199 to 267 ps at FF (``rel_2_1``). The clock tree
-  check reads every clock pin without derates and gives 355.6 ps (rising edge) and 358.7 ps (falling edge) at SS, over
-  the 350 ps target, at the channel 1 flops of the pass scheduler.
+  insertion delay in the timing views is 260 to 322 ps at SS and 181 to 236 ps at FF (``rec_2_1``). The clock tree
+  check reads every clock pin without derates and gives 324.4 ps (rising edge) and 325.7 ps (falling edge) at SS, under
+  the 350 ps target, at ``u_fft_pipeline.u_stage5.out_re[18]``, with 58.9 ps of skew.
 - ``rx_clk0`` and ``rx_clk1`` are forwarded by the front end with their lanes and must keep running during a lane reset.
 - Each reset is asserted asynchronously and released through a synchronizer in every domain that it clears, and every
   clock that a reset drives must run while it is low.
@@ -218,7 +218,7 @@ tester holds the three resets at 1 and the functional clocks at 0 during shift, 
 
    * - Ports
      - Domain
-     - Flops (``rel_2_1``)
+     - Flops (``rec_2_1``)
      - Notes
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
@@ -234,7 +234,7 @@ tester holds the three resets at 1 and the functional clocks at 0 during shift, 
      - 384
      - Lane 1's capture flops, ordered as in chain 16
 
-The chains hold 9,880 flops in all, and in ``rel_2_1`` the scan shift check shifted every one of the 18 chains intact.
+The chains hold 9,880 flops in all, and in ``rec_2_1`` the scan shift check shifted every one of the 18 chains intact.
 No chain crosses a domain, and none ends on a synchronizer's first stage. The DFT view for the tester is the shift
 hand-off constraints together with this table. The chain order of each chain is written by the flow's clock tree stage
 into ``reports/scan_chains`` of its build folder.
@@ -244,7 +244,7 @@ Spare cells
 
 From release 2.0 the block carries 57 groups of spare cells for metal-only changes, about one for each 36 um square of
 the core that has standard-cell rows. Every placed standard cell has a whole group within 30 um, measured from the
-cell's centre to the farthest corner of the group's outline (27.55 um at worst on the placed database of ``rel_2_1``). A
+cell's centre to the farthest corner of the group's outline (27.55 um at worst on the placed database of ``rec_2_1``). A
 group holds two scan flops (SDFHx1), a clock gate (ICGx1), INVx1, INVx3, BUFx2, BUFx4f, NAND2x1, NOR2x1, AOI21x1,
 AOI22x1, OAI22x1, XOR2x2 and AO22x1, all LVT, with its own tie-high and tie-low.
 
@@ -265,7 +265,7 @@ Power
 
 - M8 and M9 carry the block's supply mesh, and the abstract gives its straps as the ``VDD`` and ``VSS`` pins.
 - The chip's bump plan feeds each rail through 16 um bumps on a 50 um array per rail over the block. On the die of
-  ``rel_2_1`` (release 1.0's outline) that is 4 columns and 8 rows per rail (32 bumps each), centred on the die, with the VDD bumps at
+  ``rec_2_1`` (release 1.0's outline) that is 4 columns and 8 rows per rail (32 bumps each), centred on the die, with the VDD bumps at
   x = 25.0, 75.0, 125.0 and 175.0 um and y = 10.4 um and every 50 um above, and the VSS bumps 25 um north of them. The
   block's IR check feeds the M9 straps under each bump's footprint and assumes exactly that plan.
 - The block's own static IR drop is at most 2% per rail. A chip-level drop adds to it, so the chip's budget must leave

@@ -441,7 +441,7 @@ power grid and before global placement, so that placement and legalisation work 
    * - Worst distance over the rows, before placement
      - 27.73 um (row centre lines sampled every 1.08 um)
    * - Worst distance over the placed cells
-     - 27.55 um (run ``rel_2_1``)
+     - 27.55 um (run ``rec_2_1``)
 
 Each group stands on two rows. All cells are LVT, with none of the fractional drives that placement keeps out.
 

@@ -21,3 +21,4 @@ base_2_0,2026-12-27,ab79581,final,9.9,0.0,1.3,0,0,76615,51.7,69476,release 2.0 r
 rel_2_1,2026-12-27,f889ff4,final,3.4,0.0,7.5,0,0,76615,51.7,69349,"release 2.1 run of record: clean clone and empty build folder beside the locked limits; make gds at f889ff4 then make signoff --record at f2b4cbd (same synthesis netlist): SIGNOFF FAIL on rtl; the rtl check alone then passed, and a second sign-off run at dc60956 (--record) gave SIGNOFF OPEN (27 passed; power 73.428 mW against the 73.4 goal); own clock tree check fails insertion at SS (355.6 ps); cells is the synthesis count"
 tree_trial,2026-12-27,e60f8f5,eco (stopped),,,,0,,76615,51.7,69349,trial of e60f8f5 on rel_2_1's placement in its own build folder (6 threads) through the ECO stage's balance: leaf drivers' median 342.2 ps against rel_2_1's 321.7 (upper nodes off their centres and the trunk beside the first node's net on M7); led to a0d0b41
 tree_2_1,2026-12-27,a0d0b41,final,3.3,0.0,6.7,0,33,76615,51.7,69349,second layout of release 2.1 (clean clone and empty build folder beside the locked limits; first make at e60f8f5 stopped in its ECO stage; second make from the tree stage at a0d0b41 stopped at the sign-off command): own clock tree check passes on the shift stage's database (336.1 and 330.9 ps at SS); drc is the 33 router markers left by the clock slew stage's route (double spacing on M1 to M5); sign-off not run; cells is the synthesis count
+rec_2_1,2026-12-28,230ca9d,final,4.1,0.0,5.8,0,0,76615,51.7,69349,"release 2.1 run of record: clean clone and empty build folder beside the locked limits; make signoff --record at 667ceb5 to the GDS (final report hold -3.4 ps at FF), then in a second clean clone of 230ca9d with a copy of that build folder the final hold stage (one HB1xp67), final and GDS; first sign-off run FAIL on the stale power row only; at d5d9aea signoff run --release SIGNOFF PASS (29 passed) and --record SIGNOFF FAIL on rtl only (the check's third reading, as in rel_2_1's first run); power 73.197 mW; own checks pass (SS insertion 324.4/325.7 ps); cells is the synthesis count"

@@ -1,18 +1,18 @@
 name,figure,value
 kermesite_pc,bench_cycles_per_segment,2048
-kermesite_pc,cell_area_um2,11270.6
+kermesite_pc,cell_area_um2,11237.8
 kermesite_pc,core_area_um2,76615
 kermesite_pc,die_area_um2,79170.3
 kermesite_pc,excepted_endpoints,290
 kermesite_pc,exceptions,15
-kermesite_pc,hold_slack_ns,0.007492
+kermesite_pc,hold_slack_ns,0.005833
 kermesite_pc,max_delays_ns,3
 kermesite_pc,period_ns,1
-kermesite_pc,power_mw,73.4279
-kermesite_pc,setup_slack_ns,0.003441
+kermesite_pc,power_mw,73.1971
+kermesite_pc,setup_slack_ns,0.004143
 kermesite_pc,synth_cells,69349
 kermesite_pc,timed_endpoints,46720
-kermesite_pc,wire_length_um,658864
+kermesite_pc,wire_length_um,661192
 kermesite_pc_monitor,bench_cycles_per_segment,2048
 kermesite_pc_monitor,cell_area_um2,11231.9
 kermesite_pc_monitor,core_area_um2,76615

@@ -208,5 +208,9 @@ shift capture checks pass: ``make checks`` ended with 0 failing items in every c
 Not run
 -------
 
-The sign-off command was not run on this database, so its power figure, its routing and DRC verdicts on the 33
-markers and the rest of its checks are not known.
+The whole sign-off command was not run on this database, so its routing and DRC verdicts on the 33 markers and the
+rest of its checks are not known. Its power check alone was run on the final database afterwards, in a clone of
+commit a0d0b41 beside the locked limits (``signoff run signoff/kermesite_pc.toml --only power,goals -j 4``, its own
+``--out``): ``PASS power`` (5 of 5 items, 370 s), ``power_mw=73.201`` (clock network 5.073 mW against ``rel_2_1``'s
+5.300), under the 73.4 mW goal. The goals check of that partial run ended in ERROR, since its other two goals need
+figures that only a whole run measures.
